@@ -1,0 +1,179 @@
+=============
+Design review
+=============
+
+Before design work the plan was reviewed by reviewers who had no part in it
+and had only the requirements and the plan. They worked concrete cases through
+it and reported only faults that they could show, each with its failing case.
+The plan was then fixed, and the specification carries the fixes. Later
+decisions on port budgets, configuration after reset and crossings in reset
+had a second review of the same kind, whose cases are A to D.
+
+Tests are named by testbench and test. Flat timing and sign-off runs are named
+by what they are. None of them has been run at this revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - With two retiming stages, two idle beats before the fifth word of a
+       group give a latency of 19 cycles and four give 20, over the limit of
+       18.
+     - high
+     - At most 14 register stages from the input register to the switch
+       register. The two spare cycles are kept for idle-beat waits. The bound
+       of 15 + k cycles for a run of k idle beats is stated, and the equalizer
+       side is given the rule of at most three idle beats in a run.
+     - top testbench, test=workload (full rate) and test=gaps (96% duty,
+       idle runs of one to four beats), lane testbench, test=gaps
+   * - 2
+     - Three errors of reliability 7 at positions 20, 50 and 90 give q = 1 and
+       s = h(114). Pattern 0 keeps a candidate, the word leaves with four
+       errors and is counted as corrected, and the uncorrectable counter can
+       never count.
+     - high
+     - A word is uncorrectable when its least score is above SCORE_LIMIT, and
+       it then leaves as its hard decisions. No logic is built for the case of
+       no candidate, which cannot occur.
+     - lane testbench, test=errors (least scores at and just above the
+       limit, and changes of the limit in traffic), top testbench,
+       test=score_limit (the counters)
+   * - 3
+     - With a two-flop synchroniser on ``hresetn``, a NONSEQ write in the first
+       cycle after its rise meets a slave still in reset, which answers OKAY,
+       and the write is lost.
+     - high
+     - ``hresetn`` is released synchronously to ``hclk``, is timed as an hclk
+       input and resets the slave directly.
+     - top testbench, test=hreset (a read and a write in the first cycles
+       after the rise)
+   * - 4
+     - LANE_MAP is written as (1,0,3,2), then ``core_rst_n`` pulses alone. The
+       switch returns to identity while LANE_MAP still reads (1,0,3,2), and
+       nothing sends it again.
+     - high
+     - The hclk side sends the configuration word whenever the synchronised
+       core reset state falls, and the switch holds every output valid low
+       until it arrives.
+     - top testbench, test=lane_map (core reset alone with a non-identity
+       map)
+   * - 5
+     - The map and the request load at hclk edge n and ``hresetn`` acts at
+       edge n+1. The core captures the data 1.36 to 2.03 ns after edge n,
+       across the change to identity, and can apply (1,1,3,3).
+     - medium
+     - The crossing's data register has no reset and loads only when the
+       request and the synchronised acknowledge are both low. ``hresetn``
+       lasts at least 16 hclk cycles.
+     - top testbench, test=hreset (``hresetn`` in each hclk cycle of a map
+       transfer, only the old, new or identity map applied)
+   * - 6
+     - A core reset arrives while the symbol gearbox holds 12 symbols. Its
+       clock gate stays closed, the reset does not act, and the first beat after
+       the reset carries stale symbols. The live counters keep their counts in
+       the same way.
+     - medium
+     - The ``clock_gate`` wrapper ORs the domain's reset into its enable.
+     - top testbench, test=core_reset, lane testbench, test=reset, and the
+       four-state simulation (no control output unknown after reset)
+   * - 7
+     - The kit's SRAM model has one address and ORs each write into the old
+       data. With a read address that moves in the symbol gearbox's idle
+       cycle (one in 16), a branch delivers B(n-39) in place of B(n-40).
+     - medium
+     - The wrapper's model is written from the Liberty pins with a plain
+       write. The SRAM is read in every cycle at the address that the next
+       beat will write.
+     - lane testbench, test=deinterleave (delays across the idle cycle and
+       input gaps), on the RTL and on the netlists
+   * - 8
+     - The corrected-bit counter changes in most core cycles. A step from
+       0x0000_FFFF_FFFF to 0x0001_0000_0000 sampled by hclk can read
+       0x0001_FFFF_FFFF, and clearing to zero loses the increment of the
+       snapshot cycle.
+     - medium
+     - A core-side copy of all twelve counters loads in one cycle, each
+       counter restarts from that cycle's increment, and the stable copy
+       crosses to the holding registers.
+     - top testbench, test=counters (snapshots at random times, the sum of
+       all snapshots equal to the events that the model counts)
+   * - 9
+     - Read as codewords, delays of 40, 80 and 120 words would be 30, 60 and
+       90 beats, and the RS symbol order would not be restored.
+     - medium
+     - The delays are read as SRAM words, one 40-bit word per branch per
+       beat, and are stated in beats and in symbols per branch.
+     - lane testbench, test=deinterleave (interleaved with the complementary
+       delays of 120, 80, 40 and 0 beats, output checked in RS order)
+   * - 10
+     - The partition's clock pin is on the same edge in each copy. For lanes
+       0 and 3 it faces the channel, and their spurs are about 80 um longer,
+       crossing lanes 1 and 2 on M7 (about 10 to 20 ps at SS, less at FF).
+     - medium
+     - A free M7 column over the clock pins, the partition's insertion delay
+       taken as the sink's, and the outer lanes' control nets in the channels.
+     - flat timing at SS and FF in both modes, with the clock arrivals at
+       every lane's port registers and at the switch registers
+   * - 11
+     - At 2.1 to 2.7 W/mm2, with the SRAM at its Liberty's 7.9 mW, bumps 50 um
+       apart give 1.7 to 2.2% drop at the top, at or over its 2.0% share.
+     - medium
+     - Flip-chip bumps on a 40 um grid for each rail, each fed across its pad
+       on M9 (about 1.1 to 1.4%), stated as a requirement on the package. The
+       SRAM is taken at the Liberty's figure.
+     - sign-off IR analysis at both levels, with the sum of the two drops
+       within 3%
+   * - 12
+     - The 30 to 80 um region must hold both slots' syndrome trees, counts and
+       LRP selection and the 4,096 carried flops, which puts it at 63 to 75%.
+     - medium
+     - The region ends at 100 um, and the carried registers may sit with the
+       evaluator groups.
+     - the floorplan check's density report for each region at placement
+   * - A
+     - The clock latency at the east switch registers uses up the 305 ps
+       output budget.
+     - medium
+     - None needed. Port budgets count from the mean clock arrival at the
+       port registers, so insertion delay is not taken from the budget. What
+       must hold is the balance between the switch registers and the
+       partitions' port registers.
+     - flat timing at SS and FF, a run of the first full pass, not yet made
+   * - B
+     - After a core reset, soft beats can be accepted before the
+       configuration reaches the core, so the first words are judged with the
+       reset SCORE_LIMIT.
+     - high
+     - The lanes stay in reset until the first configuration word arrives.
+       The hclk side sends the configuration after every release of
+       ``hresetn`` as well as when the core reset state falls. Soft beats are
+       accepted from the 64th core cycle after the rise of ``core_rst_n``, or
+       of ``hresetn`` when that is later.
+     - top testbench, test=lane_map (a SCORE_LIMIT other than its reset
+       value, and ``core_rst_n`` released while ``hresetn`` is low) and
+       test=core_reset (soft beats from the acceptance cycle)
+   * - C
+     - A reset of the receiving side alone leaves a handshake pending, so an
+       old snapshot answers a new one.
+     - high
+     - Each receiver completes all four phases and discards the data while
+       its own domain is in reset. The minimum reset lengths (32 core cycles
+       and 16 hclk cycles) are derived from the SNAPSHOT round trip of
+       19.4 ns and exceed it.
+     - top testbench, test=snapshot_reset (each reset with a SNAPSHOT in
+       flight) and test=min_reset (both resets at their minimum length, in
+       each cycle of a transfer)
+   * - D
+     - The partition's soft-input budget leaves out the top's clock latency,
+       so the assembled inputs fail hold.
+     - medium
+     - None needed. Both levels count port delays from the mean clock arrival
+       at the same port registers, the lanes' input registers. Hold margin at
+       the west end is reserved in the input region's density.
+     - flat timing at FF, a run of the first full pass, not yet made
