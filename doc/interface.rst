@@ -205,7 +205,7 @@ Offset                     Name           Access  Reset                  Descrip
 0x100 + 0x20 x l + 0x14    UNCORR_HI      RO      0                      uncorrectable words of lane l, bits 47:32
 =========================  =============  ======  =====================  ==============================================
 
-``SCORE_LIMIT_RESET`` is a package constant, currently 24. All other
+``SCORE_LIMIT_RESET`` is a package constant, 8 at this revision. All other
 addresses (0x014 to 0x0FC, 0x118, 0x11C, 0x138, 0x13C, 0x158, 0x15C, 0x178,
 0x17C and 0x180 to 0xFFC) are unmapped.
 
