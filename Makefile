@@ -1,0 +1,66 @@
+BUILD ?= build
+
+.DELETE_ON_ERROR:
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS = $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+SRAM_LEF = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+SRAM_LIB = $(LIB_DIR)/fakeregfile_128x64.lib
+RC_TCL = $(PLATFORM_DIR)/setRC.tcl
+
+# Liberty of one corner in every flavour; LVT comes first, since the first library sets the units.
+corner_libs = $(foreach vt,LVT RVT SLVT,\
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+LIBS_SS = $(call corner_libs,SS)
+LIBS_TT = $(call corner_libs,TT)
+LIBS_FF = $(call corner_libs,FF)
+
+.PHONY: help
+help:
+	@echo "make lane-synth       synthesize ifec_lane at SS"
+	@echo "make lane-floorplan   outline, macros, pins, taps, scan flops and supply grid"
+	@echo "make lane-place       first placement, scan chains, timing-driven placement"
+	@echo "make lane-check       hold the placed lane to the floorplan and scan targets"
+	@echo "make lane-early       sign-off's early check on the placed lane"
+	@echo "make lane-abstract    LEF abstract and SS, TT and FF timing views"
+	@echo "make lane-picture     picture of the placed lane"
+	@echo "make lane-clean       remove build/ifec_lane"
+	@echo "make top-synth top-floorplan top-place top-check top-early top-picture   the same for ifec_top"
+	@echo "make ci               model tests, bench checks and the flow through placement at both levels"
+	@echo "Variables: BUILD=$(BUILD) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)"
+
+include tools/tools.mk
+include flow/lane.mk
+-include flow/top.mk
+
+# placed slack against signoff/pending
+.PHONY: lane-slack top-slack
+lane-slack:
+	$(PYTHON) scripts/check_slack.py --level ifec_lane --stage placed --slack $(BUILD)/ifec_lane/reports/3_2_place.slack.txt
+
+top-slack:
+	$(PYTHON) scripts/check_slack.py --level ifec_top --stage placed --slack $(BUILD)/ifec_top/reports/3_place.slack.txt
+
+# continuous integration: the function checks run beside the flow
+.PHONY: ci ci-model ci-function ci-layout
+ci:
+	$(MAKE) ci-model
+	$(MAKE) -j2 ci-function ci-layout
+
+ci-model:
+	$(PYTHON) -m pytest model -q
+
+ci-function:
+	$(SIGNOFF) run signoff/ifec_lane.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/ci_lane_function
+	$(SIGNOFF) run signoff/ifec_top.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/ci_top_function
+
+ci-layout:
+	$(MAKE) -j1 lane-place lane-check lane-slack lane-early lane-abstract
+	$(MAKE) -j1 top-place top-check top-slack top-early

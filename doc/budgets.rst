@@ -1,0 +1,113 @@
+============
+Port budgets
+============
+
+The partition ``ifec_lane`` is hardened once and placed four times, so one set of port budgets serves all
+four lanes. Each budget is the time that the top takes outside the partition, as an input or output delay
+against ``core_clk``. It is derived from the floorplan (the specification, section Floorplan) for the
+longest top path of any lane, and was written before the partition's first route. The constraints file
+``constraints/ifec_lane.sdc`` holds the same numbers.
+
+Every budget counts from the mean clock arrival at the partition's registers, as sign-off reads it
+(``at_mean_arrival``). The top's tree gives each lane's clock pin the lane's own insertion delay, so the
+same mean arrival holds at the top's port and switch registers, and clock latency does not come out of a
+budget. Skew between the two levels does, and each output budget carries 30 ps for it, the largest spread
+that the sign-off allows between registers on port paths on ASAP7.
+
+Functional mode
+---------------
+
+In ``func`` the clock has 678 ps, with 20 ps of setup and 8 ps of hold uncertainty.
+
+======================================================  ======  =========  =========
+Ports                                                   Kind    Min (ps)   Max (ps)
+======================================================  ======  =========  =========
+``soft_data[639:0]``, ``soft_valid``, ``soft_start``    input   0          245
+``core_rst_n``, ``cfg_score_limit[5:0]``                input   0          260
+``scan_in[7:0]``                                        input   0          260
+``sym_data[159:0]``, ``sym_valid``                      output  0          300
+``stat_words``, ``stat_bits``, ``stat_uncorr``          output  0          400
+``scan_out[7:0]``                                       output  0          300
+======================================================  ======  =========  =========
+
+``scan_en`` is held at 0 and has no delay.
+
+Scan shift mode
+---------------
+
+In ``shift`` the clock has 5.0 ns and ``scan_en`` is held at 1, which also opens every clock gate. All data
+ports carry 1,000 ps (a fifth of the period) in both directions, with a minimum of 0. No port is
+functional in this mode, and the only paths that matter are the chains' ends, which the top routes from
+the spine through the channels.
+
+Drivers and loads
+-----------------
+
+Every input, the clock included, is driven by a ``BUFx4_ASAP7_75t_L``, the top's port and repeater buffer.
+Every output drives 10 fF, the wire to the top's first repeater (about 50 um on M5, 8.6 fF) and that
+repeater's input. The timing views for the top are written without the drivers, since the sign-off
+counts a driver on the clock port into every arc of a view.
+
+Derivation
+----------
+
+The figures below are estimates at SS from the kit's Liberty and the wire values of its RC file, M5 at
+19.3 ohm/um and 0.172 fF/um. A repeated wire on M5 or M7 costs about 26 ps for each 60 um segment
+(repeater about 20 ps, wire about 6 ps). A flip-flop's clock-to-output is about 60 ps and the scan flop's
+setup up to 42 ps.
+
+Soft bits
+    The top's soft inputs carry 240 ps at the top pins, with a minimum of 0. The partitions start 4 um
+    inside the west edge, so each soft pin is reached over about 5 um of M4 (0.1 kohm, 1 fF), which
+    adds under 2 ps to the top driver's delay. The budget is 240 ps plus 5 ps. The minimum stays 0, so
+    the soft inputs need hold buffers at the partition's west end, which is why the input region is
+    kept light.
+
+Reset and configuration
+    The top registers ``core_rst_n`` and ``cfg_score_limit`` in the spine and sends them to each lane's
+    south edge, through the channels for lanes 0 and 3. The longest such net is about 260 um (from the
+    spine's west end round lane 1 to lane 0's mid-length): 60 ps of clock-to-output, about 115 ps of
+    repeated wire, 9 ps of derate and 30 ps of skew make 214 ps, and the budget of 260 ps leaves the
+    top 46 ps. The partition keeps 398 ps from the pin to its registers. The lane uses ``core_rst_n``
+    as the synchronous reset of its control registers without a register at the pin, so its tree to
+    those registers takes most of that (see Figures).
+
+Symbols
+    The longest top path runs from lane 0's east end through the 16 um east margin to the lane switch in
+    the spine: about 160 um of repeated wire (70 ps), the 4:1 multiplexer of the switch (two gate levels,
+    about 65 ps), the switch register's setup (42 ps), 30 ps of skew and 7 ps of derate, 214 ps in all.
+    The budget of 300 ps leaves the top 86 ps. The partition keeps 358 ps for its output register's
+    clock-to-output, its port buffer and its own wire to the east pins.
+
+Event counts
+    The counts reach the FEC counters at the east end of the spine over the same 160 um (70 ps). The
+    counters add them in the cycle that they arrive: a 48-bit saturating sum takes about 200 ps, then
+    42 ps of setup, 30 ps of skew and 15 ps of derate, 357 ps in all. The budget is 400 ps, and the
+    partition keeps 258 ps for a registered output.
+
+Scan ports
+    ``scan_in`` and ``scan_out`` carry no function in ``func`` and take the budgets of the reset and of
+    the symbols there, so that their paths stay timed and keep their hold checks.
+
+Minimum delays
+    Each input's minimum is the top's (0 ps at the pins), since the wire only adds delay. Each output's
+    minimum is 0 ps. The shortest top path from a lane output to a switch register (wire and a gate
+    level, about 25 ps at FF) exceeds the switch register's hold time, so 0 ps is the tighter bound.
+
+Figures
+-------
+
+Run ``lane-02`` (placed, SS, ideal clock, estimated wires) gives the worst path of each group against
+these budgets. They rest on the SRAM's typical-only Liberty and on a placement before the clock tree, so
+they are estimates.
+
+======================  =================  ================
+Group                   Setup slack (ps)   Hold slack (ps)
+======================  =================  ================
+soft bits               107.7              18.4
+reset, configuration    78.6               22.3
+scan_in                 323.3              14.6
+symbols                 138.2              129.2
+counts                  88.1               119.1
+scan_out                97.5               101.2
+======================  =================  ================

@@ -1,0 +1,82 @@
+TOP = $(BUILD)/ifec_top
+TOP_LOGS = $(TOP)/logs
+TOP_FILES ?= rtl/lane.f rtl/top.f
+TOP_SDC = constraints/ifec_top.sdc
+TOP_SCRIPTS = flow/top
+TOP_SOURCES = $(if $(wildcard $(TOP_FILES)),$(shell sed -e 's@//.*@@' -e 's@#.*@@' $(wildcard $(TOP_FILES))))
+TOP_SLVT_MAX = 32
+
+# the lane as the top sees it
+LANE_ABSTRACT ?= $(BUILD)/ifec_lane/abstract
+LANE_LEF = $(LANE_ABSTRACT)/ifec_lane.lef
+LANE_LIB_SS = $(LANE_ABSTRACT)/ifec_lane_SS.lib
+LANE_LIB_FF = $(LANE_ABSTRACT)/ifec_lane_FF.lib
+
+# what every layout step is given
+TOP_ENV = TOP_DIR=$(TOP) TOP_SDC=$(TOP_SDC) SIGNOFF_MODE=func PLATFORM_DIR=$(PLATFORM_DIR) \
+  TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" LANE_LEF=$(LANE_LEF) RC_TCL=$(RC_TCL) \
+  LIBS_SLOW="$(LIBS_SS) $(LANE_LIB_SS)" LIBS_FAST="$(LIBS_FF) $(LANE_LIB_FF)"
+
+# one step: a log, and its tail on failure
+define top_step
+	@mkdir -p $(TOP_LOGS) $(TOP)/reports
+	@echo "$(1): $(TOP_LOGS)/$(1).log"
+	@$(TOP_ENV) TOP_INPUT=$(2) TOP_STEP=$(1) $(PNR) $(TOP_SCRIPTS)/$(3) > $(TOP_LOGS)/$(1).log 2>&1 \
+	  || { tail -n 30 $(TOP_LOGS)/$(1).log; exit 1; }
+endef
+
+.PHONY: top-synth top-floorplan top-place top-check top-early top-picture top-clean
+
+top-synth: $(TOP)/1_synth.v
+top-floorplan: $(TOP)/2_2_pdn.odb
+top-place: $(TOP)/3_place.odb
+
+# synthesis
+# The lane's sources give its ports, and it stays a box timed by its slow view.
+$(TOP)/sources.f: $(TOP_FILES)
+	@mkdir -p $(TOP)
+	cat $(TOP_FILES) > $@
+
+$(TOP)/1_synth.v: $(TOP)/sources.f $(TOP_SOURCES) $(TOP_SDC) $(SYNTH_SCRIPT) $(LANE_LIB_SS) $(LANE_LEF)
+	@mkdir -p $(TOP_LOGS) $(TOP)/reports/synth
+	@echo "1_synth: $(TOP_LOGS)/1_synth.log"
+	@$(SYNTH_RUN) -top ifec_top -files $(TOP)/sources.f -blackbox ifec_lane -sdc $(TOP_SDC) -netlist $@ \
+	  -reports $(TOP)/reports/synth -libs "$(LIBS_SS)" -macro_libs $(LANE_LIB_SS) \
+	  -lefs "$(TECH_LEF) $(CELL_LEFS) $(LANE_LEF)" -rc $(RC_TCL) \
+	  -slvt_max $(TOP_SLVT_MAX) > $(TOP_LOGS)/1_synth.log 2>&1 \
+	  || { tail -n 30 $(TOP_LOGS)/1_synth.log; exit 1; }
+	@cat $(TOP)/reports/synth/threshold.txt
+
+# floorplan and grid
+$(TOP)/2_1_floorplan.odb: $(TOP)/1_synth.v $(TOP_SCRIPTS)/floorplan.tcl $(TOP_SCRIPTS)/load.tcl $(TOP_SDC) $(LANE_LEF) $(LANE_LIB_FF)
+	$(call top_step,2_1_floorplan,$<,floorplan.tcl)
+
+$(TOP)/2_2_pdn.odb: $(TOP)/2_1_floorplan.odb $(TOP_SCRIPTS)/pdn.tcl
+	$(call top_step,2_2_pdn,$<,pdn.tcl)
+
+# placement
+$(TOP)/3_place.odb: $(TOP)/2_2_pdn.odb $(TOP_SCRIPTS)/place.tcl
+	$(call top_step,3_place,$<,place.tcl)
+
+# own floorplan check
+TOP_CHECKED ?= $(TOP)/3_place.odb
+top-check:
+	@echo "check_top_floorplan: $(TOP_CHECKED)"
+	@$(TOP_ENV) TOP_INPUT=$(TOP_CHECKED) $(PNR) scripts/check_top_floorplan.tcl
+
+# sign-off's early check
+top-early: $(TOP)/3_place.def
+	$(SIGNOFF) run signoff/ifec_top.toml --early $(TOP)/3_place.def
+
+# picture
+top-picture: $(TOP)/3_place.def
+	@mkdir -p $(TOP)/pictures
+	TOP_DEF=$< TOP_IMAGE=$(TOP)/pictures/3_place.png TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" LANE_LEF=$(LANE_LEF) \
+	  $(DRAW) $(TOP_SCRIPTS)/picture.tcl > $(TOP_LOGS)/picture.log 2>&1 || { tail -n 20 $(TOP_LOGS)/picture.log; exit 1; }
+
+top-clean:
+	rm -rf $(TOP)
+
+# a DEF beside every database
+$(TOP)/%.def: $(TOP)/%.odb
+	@test -f $@ || { echo "$@ is written by the step that writes $<"; exit 1; }

@@ -1,0 +1,290 @@
+set input $env(TOP_INPUT)
+if {![file exists $input]} {
+    error "check_top_floorplan: $input does not exist"
+}
+read_db $input
+set block [ord::get_db_block]
+
+# targets
+set die_width 320.0
+set die_height 344.0
+set die_slack 2.0
+set west_margin 4.0
+set east_margin 16.0
+set margin_slack 0.1
+set channel_max 10.0
+set spine 30.0
+set spine_slack 0.5
+set spine_utilisation_max 60.0
+set orientations {R0 R0 MX MX}
+set signal_layers {M2 M7}
+set pin_layers {M4 M6}
+set supply_layers {M8 M9}
+
+set failures 0
+set checks 0
+proc check {ok text} {
+    incr ::checks
+    if {$ok} {
+        puts "ok    $text"
+    } else {
+        puts "FAIL  $text"
+        incr ::failures
+    }
+}
+proc microns {value} {
+    ord::dbu_to_microns $value
+}
+proc near {value target slack} {
+    expr {abs($value - $target) <= $slack}
+}
+
+# die
+set die [$block getDieArea]
+set width [microns [$die dx]]
+set height [microns [$die dy]]
+check [expr {[near $width $die_width $die_slack] && [near $height $die_height $die_slack]}] \
+    [format "die %.3f x %.3f um, target %.0f x %.0f" $width $height $die_width $die_height]
+
+# lanes by name
+set lanes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ifec_lane"} {
+        lappend lanes [list [$inst getName] $inst]
+    }
+}
+set lanes [lsort -dictionary -index 0 $lanes]
+check [expr {[llength $lanes] == 4}] "[llength $lanes] ifec_lane instances, 4 wanted"
+if {[llength $lanes] != 4} {
+    puts "check_top_floorplan: $failures of $checks checks fail"
+    exit 1
+}
+
+set boxes {}
+foreach entry $lanes orientation $orientations {
+    lassign $entry name inst
+    set box [$inst getBBox]
+    set west [microns [expr {[$box xMin] - [$die xMin]}]]
+    set east [microns [expr {[$die xMax] - [$box xMax]}]]
+    lappend boxes [list [microns [$box yMin]] [microns [$box yMax]]]
+    check [expr {[$inst getOrient] eq $orientation}] "$name orientation [$inst getOrient], $orientation wanted"
+    check [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] "$name fixed ([$inst getPlacementStatus])"
+    check [near $west $west_margin $margin_slack] [format "%s %.3f um from the west edge, target %.1f" $name $west $west_margin]
+    check [near $east $east_margin $margin_slack] [format "%s %.3f um from the east edge, target %.1f" $name $east $east_margin]
+}
+
+# lane pins on the top's tracks
+proc off_track {inst} {
+    set count 0
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set tech_layer [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer]
+        set grid [$::block findTrackGrid $tech_layer]
+        set box [$iterm getBBox]
+        if {[$tech_layer getDirection] eq "HORIZONTAL"} {
+            set tracks [$grid getGridY]
+            set at [expr {([$box yMin] + [$box yMax]) / 2}]
+        } else {
+            set tracks [$grid getGridX]
+            set at [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+        set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+        if {($at - [lindex $tracks 0]) % $pitch != 0} {
+            incr count
+        }
+    }
+    return $count
+}
+foreach entry $lanes {
+    lassign $entry name inst
+    set count [off_track $inst]
+    check [expr {$count == 0}] "$name has $count signal pins off the top's tracks"
+}
+
+# M7 kept free over the lanes' clock pins for the clock spurs
+set clear_reach 1.0
+foreach entry $lanes {
+    lassign $entry name inst
+    set pin_box [[$inst findITerm core_clk] getBBox]
+    set clock_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set blocked 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach wire [$net getSWires] {
+            foreach box [$wire getWires] {
+                if {![$box isVia] && [[$box getTechLayer] getName] eq "M7"
+                    && [microns [$box xMin]] < [microns $clock_x] + $clear_reach
+                    && [microns [$box xMax]] > [microns $clock_x] - $clear_reach} {
+                    incr blocked
+                }
+            }
+        }
+    }
+    check [expr {$blocked == 0}] [format "%s: %d M7 straps within %.1f um of the clock pin column" $name $blocked $clear_reach]
+}
+
+# north to south: lane 0, channel, lane 1, spine, lane 2, channel, lane 3
+lassign $boxes lane0 lane1 lane2 lane3
+set upper_channel [expr {[lindex $lane0 0] - [lindex $lane1 1]}]
+set lower_channel [expr {[lindex $lane2 0] - [lindex $lane3 1]}]
+set spine_bottom [lindex $lane2 1]
+set spine_top [lindex $lane1 0]
+set spine_width [expr {$spine_top - $spine_bottom}]
+check [expr {$upper_channel > 0 && $upper_channel <= $channel_max}] \
+    [format "channel between lanes 0 and 1 %.3f um, at most %.1f" $upper_channel $channel_max]
+check [expr {$lower_channel > 0 && $lower_channel <= $channel_max}] \
+    [format "channel between lanes 2 and 3 %.3f um, at most %.1f" $lower_channel $channel_max]
+check [near $spine_width $spine $spine_slack] [format "spine %.3f um, target %.0f" $spine_width $spine]
+
+# every cell placed, none in a plain channel
+set unplaced 0
+set in_channels 0
+set spine_area 0.0
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+        incr unplaced
+        continue
+    }
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    foreach {upper lower} [list $lane0 $lane1 $lane2 $lane3] {
+        if {$y > [lindex $lower 1] && $y < [lindex $upper 0] && [$box xMin] > [[[lindex $lanes 0 1] getBBox] xMin]
+            && [$box xMax] < [[[lindex $lanes 0 1] getBBox] xMax]} {
+            incr in_channels
+        }
+    }
+    if {$y > $spine_bottom && $y < $spine_top} {
+        set spine_area [expr {$spine_area + [microns [$box dx]] * [microns [$box dy]]}]
+    }
+}
+check [expr {$unplaced == 0}] "$unplaced instances unplaced"
+check [expr {$in_channels == 0}] "$in_channels cells in the plain channels"
+
+# spine utilisation over its rows
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {$y > $spine_bottom && $y < $spine_top} {
+        set row_area [expr {$row_area + [microns [$box dx]] * [microns [$box dy]]}]
+    }
+}
+set spine_utilisation [expr {$row_area > 0 ? 100.0 * $spine_area / $row_area : 100.0}]
+check [expr {$row_area > 0 && $spine_utilisation <= $spine_utilisation_max}] \
+    [format "spine utilisation %.1f%% of %.0f um2 of rows, at most %.0f%%" $spine_utilisation $row_area $spine_utilisation_max]
+
+# pins
+proc pin_place {bterm} {
+    set pins [$bterm getBPins]
+    if {![llength $pins]} {
+        return {}
+    }
+    set box [lindex [[lindex $pins 0] getBoxes] 0]
+    list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]] \
+        [[$box getTechLayer] getName]
+}
+set west_edge [microns [$die xMin]]
+set east_edge [microns [$die xMax]]
+set edge_reach 0.5
+set misplaced {}
+set wrong_layer {}
+set sym {}
+set soft_off 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set place [pin_place $bterm]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        set layers {}
+        foreach pin [$bterm getBPins] {
+            foreach box [$pin getBoxes] {
+                lappend layers [[$box getTechLayer] getName]
+            }
+        }
+        check [expr {"M9" in $layers}] "$name pins on [lsort -unique $layers], M9 among them"
+        continue
+    }
+    if {![llength $place]} {
+        lappend misplaced $name
+        continue
+    }
+    lassign $place x y layer
+    if {$layer ni $pin_layers} {
+        lappend wrong_layer $name
+    }
+    if {[regexp {^soft([0-3])_(.*)$} $name -> lane pin]} {
+        set lane_box [lindex $boxes $lane]
+        set inst [lindex $lanes $lane 1]
+        set iterm [$inst findITerm soft_$pin]
+        if {$iterm eq "NULL" || $iterm eq ""} {
+            lappend misplaced $name
+            continue
+        }
+        set pin_box [$iterm getBBox]
+        set lane_y [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+        if {abs($x - $west_edge) > $edge_reach || $y < [lindex $lane_box 0] || $y > [lindex $lane_box 1]} {
+            lappend misplaced $name
+        } elseif {abs($y - $lane_y) > 0.05} {
+            incr soft_off
+        }
+    } elseif {[regexp {^sym([0-3])_(data\[([0-9]+)\]|valid)$} $name -> port field bit]} {
+        if {abs($x - $east_edge) > $edge_reach} {
+            lappend misplaced $name
+        }
+        set order [expr {$field eq "valid" ? 100000 : $bit}]
+        lappend sym [list $port $order $y]
+    } elseif {abs($x - $west_edge) > $edge_reach || $y < $spine_bottom || $y > $spine_top} {
+        lappend misplaced $name
+    }
+}
+check [expr {![llength $misplaced]}] \
+    "[llength $misplaced] signal pins off their edge or strip [lrange $misplaced 0 4]"
+check [expr {![llength $wrong_layer]}] "[llength $wrong_layer] signal pins off $pin_layers [lrange $wrong_layer 0 4]"
+check [expr {$soft_off == 0}] "$soft_off soft-bit pins not level with their lane pins"
+
+# symbol pins: north to south by port, then bit, centred on the spine
+set sym [lsort -integer -index 0 [lsort -integer -index 1 $sym]]
+set falling 1
+set previous Inf
+set sum 0.0
+foreach entry $sym {
+    set y [lindex $entry 2]
+    if {$y >= $previous} {
+        set falling 0
+    }
+    set previous $y
+    set sum [expr {$sum + $y}]
+}
+set middle [expr {[llength $sym] ? $sum / [llength $sym] : 0}]
+set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
+check [expr {[llength $sym] && $falling}] "[llength $sym] symbol pins fall from north to south by port then bit"
+check [expr {[llength $sym] && abs($middle - $spine_middle) <= 1.0}] \
+    [format "symbol pins centred at %.3f um, spine middle %.3f" $middle $spine_middle]
+
+# routing layers
+set tech [ord::get_db_tech]
+set lowest [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName]
+set highest [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
+check [expr {[list $lowest $highest] eq $signal_layers}] "signal layers $lowest to $highest, [join $signal_layers { to }] wanted"
+set supply_wires 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] in $supply_layers} {
+                incr supply_wires
+            }
+        }
+    }
+}
+check [expr {$supply_wires == 0}] "$supply_wires special signal wires on $supply_layers"
+
+puts "check_top_floorplan: [expr {$checks - $failures}] of $checks checks pass"
+if {$failures} {
+    exit 1
+}
