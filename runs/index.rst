@@ -15,9 +15,12 @@ top-01     mirrored lanes and pin tracks               floorplan   n/a         n
 top-02     top logic placed in the spine               placed      +18.7       0           +12.6         n/a       n/a         1,677 (cells)
 top-03     constraints against the early check         early       n/a         n/a         n/a           n/a       n/a         n/a
 top-04     clock column over the lanes' clock pins     floorplan   n/a         n/a         n/a           n/a       n/a         n/a
+lane-04    committed RTL, clean build                  placed      +32.3       0           +16.4         n/a       n/a         12,769
+top-05     committed RTL, lane views of lane-04        placed      +22.6       0           +13.7         n/a       n/a         91,903 (die)
 =========  ==========================================  ==========  ==========  ==========  ============  ========  ==========  =================
 
-The rows above were made before the RTL was committed, on earlier versions of the lane RTL (71,312
-synthesized cells at ``TEST_PATTERNS`` = 32). The lane's RTL at its first commit synthesizes larger
-(about 80,800 cells in a trial synthesis), so these figures are superseded by the next runs of the
-flow on the committed RTL.
+Rows lane-01 to top-04 were made on earlier versions of the RTL, before it was committed. Rows
+lane-04 and top-05 are ``make lane-place lane-abstract top-place`` on commit 9efc585 from an empty
+build: the lane synthesized to 69,223 cells (15,053 flops, 6.6% SLVT) at ``TEST_PATTERNS`` = 32, the
+value nearest the planned 70,000 cells, and the top's own logic to 8,698 cells. Both levels meet setup
+and hold at placement, and the floorplan checks and the sign-off command's early checks pass on both.
