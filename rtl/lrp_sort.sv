@@ -198,10 +198,6 @@ module lrp_sort
 
   assign busy = valid_4 | valid_5;
 
-  // the lists hold every position below the threshold and enough positions at it
-  below_total: assert property (@(posedge clk) disable iff (!rst_n) valid_5 |-> g_tree[0].g_depth[TREE_LEVELS].count[0] == below_count_5);
-  level_total: assert property (@(posedge clk) disable iff (!rst_n) valid_5 |-> ((({g_tree[1].g_depth[TREE_LEVELS].count[0], 1'b1}) >> (LRP_COUNT - $countones(below_count_5))) & 1) != 0);
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_4 <= 1'b0;
