@@ -74,7 +74,8 @@
   "spec": "doc/spec.rst",
   "model": "model/ifec_model.py",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "ifec_lane"
   ],
   "platform": "asap7",
   "flow": null,
