@@ -9,3 +9,28 @@ proc lane_repair_design {} {
 proc lane_failing_paths {file} {
     report_failing_paths -format tsv -file $file
 }
+
+# Repairs keep the gates of synchronous resets, so that the equivalence checks still find each register's reset.
+set_opt_config -keep_reset_gates 1
+
+# Behind the clock tree, timing and repairs aim at the sign-off's reading of extracted wires.
+proc lane_signoff_aim {} {
+    set_signoff_aim
+}
+
+# Estimates follow the kit's extraction rules rather than the platform's mean wire values.
+proc lane_extraction_rules {rules} {
+    set_extraction_rules_file -flow $rules
+}
+
+# The slot and array clock gates each drive thousands of registers, so a single gate takes its clock some 250 ps
+# ahead of its registers and leaves the enable path little time. Copies of a gate, each over one cluster, sit
+# deeper in the tree.
+proc lane_clock_tree_options {} {
+    return {-clone_clock_gates}
+}
+
+# repair on extracted wires after detailed routing, with new routing and extraction in each round
+proc lane_repair_routed {} {
+    repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)]
+}
