@@ -10,6 +10,9 @@ CELL_LEFS = $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavou
 SRAM_LEF = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 SRAM_LIB = $(LIB_DIR)/fakeregfile_128x64.lib
 RC_TCL = $(PLATFORM_DIR)/setRC.tcl
+RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS = $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
 # Liberty of one corner in every flavour; LVT comes first, since the first library sets the units.
 corner_libs = $(foreach vt,LVT RVT SLVT,\
@@ -39,6 +42,9 @@ help:
 include tools/tools.mk
 include flow/lane.mk
 -include flow/top.mk
+-include tools/equiv.mk
+-include tools/sim.mk
+-include flow/checks.mk
 
 # placed slack against signoff/pending
 .PHONY: lane-slack top-slack

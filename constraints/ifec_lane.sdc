@@ -11,21 +11,25 @@ set_clock_uncertainty -setup 20 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # on-chip variation
-set_timing_derate -early -cell_delay 0.95
-set_timing_derate -late -cell_delay 1.05
-set_timing_derate -early -net_delay 0.95
-set_timing_derate -late -net_delay 1.05
+# The timing views for the top are written without derates, since the top derates the lane's arcs again.
+set timing_view [expr {[info exists ::env(LANE_TIMING_VIEW)] && $::env(LANE_TIMING_VIEW)}]
+if {!$timing_view} {
+    set_timing_derate -early -cell_delay 0.95
+    set_timing_derate -late -cell_delay 1.05
+    set_timing_derate -early -net_delay 0.95
+    set_timing_derate -late -net_delay 1.05
 
-# The register file has a typical view only, so its delays take 10% either way at every corner.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+    # The register file has a typical view only, so its delays take 10% either way at every corner.
+    set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+    set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+}
 
 # scan_en is low in func and high in shift, where it also opens every clock gate.
 set_case_analysis [dict get {func 0 shift 1} $mode] [get_ports scan_en]
 
 # drivers and loads
 # The timing views are written without drivers, since a driver on core_clk would enter every arc of the view.
-if {![info exists ::env(LANE_TIMING_VIEW)] || !$::env(LANE_TIMING_VIEW)} {
+if {!$timing_view} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 }
 set_load 10 [all_outputs]

@@ -15,21 +15,27 @@ LANE_SYNTH_DERATE = 1.15
 
 # what every layout step is given
 LANE_ENV = LANE_DIR=$(LANE) LANE_SDC=$(LANE_SDC) SIGNOFF_MODE=func PNR_HOOKS=$(PNR_HOOKS) \
-  TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" SRAM_LEF=$(SRAM_LEF) SRAM_LIB=$(SRAM_LIB) RC_TCL=$(RC_TCL)
+  TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" SRAM_LEF=$(SRAM_LEF) SRAM_LIB=$(SRAM_LIB) RC_TCL=$(RC_TCL) \
+  RCX_RULES=$(RCX_RULES)
 
 # one step: a log, and its tail on failure
 define lane_step
 	@mkdir -p $(LANE_LOGS) $(LANE)/reports
 	@echo "$(1): $(LANE_LOGS)/$(1).log"
-	@$(LANE_ENV) LIBS="$(LIBS_SS)" LANE_INPUT=$(2) LANE_STEP=$(1) $(PNR) $(LANE_SCRIPTS)/$(3) > $(LANE_LOGS)/$(1).log 2>&1 \
+	@$(LANE_ENV) LIBS="$(LIBS_SS)" $(4) LANE_INPUT=$(2) LANE_STEP=$(1) $(PNR) $(LANE_SCRIPTS)/$(3) > $(LANE_LOGS)/$(1).log 2>&1 \
 	  || { tail -n 30 $(LANE_LOGS)/$(1).log; exit 1; }
 endef
 
-.PHONY: lane-synth lane-floorplan lane-place lane-check lane-early lane-abstract lane-picture lane-clean
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-gds lane-check lane-early lane-abstract lane-picture lane-clean
 
 lane-synth: $(LANE)/1_synth.v
 lane-floorplan: $(LANE)/2_3_pdn.odb
 lane-place: $(LANE)/3_2_place.odb
+lane-cts: $(LANE)/4_cts.odb
+lane-grt: $(LANE)/5_1_grt.odb
+lane-route: $(LANE)/5_2_route.odb
+lane-final: $(LANE)/6_final.odb
+lane-gds: $(LANE)/6_final.gds
 
 # synthesis
 $(LANE)/1_synth.v: $(LANE_FILES) $(LANE_SOURCES) $(LANE_SDC) $(SYNTH_SCRIPT) flow/lane.mk
@@ -58,6 +64,32 @@ $(LANE)/3_1_stitch.odb: $(LANE)/2_3_pdn.odb $(LANE_SCRIPTS)/stitch.tcl $(LANE_SC
 $(LANE)/3_2_place.odb: $(LANE)/3_1_stitch.odb $(LANE_SCRIPTS)/place.tcl $(LANE_SCRIPTS)/load.tcl $(LANE_SDC) $(PNR_HOOKS)
 	$(call lane_step,3_2_place,$<,place.tcl)
 
+# clock tree and routing, with hold repaired at FF
+LANE_TREE_ENV = LIBS_FAST="$(LIBS_FF)" LANE_CLOCK_TREE=1
+
+$(LANE)/4_cts.odb: $(LANE)/3_2_place.odb $(LANE_SCRIPTS)/cts.tcl $(LANE_SCRIPTS)/load.tcl $(LANE_SDC)
+	$(call lane_step,4_cts,$<,cts.tcl,LIBS_FAST="$(LIBS_FF)")
+
+$(LANE)/5_1_grt.odb: $(LANE)/4_cts.odb $(LANE_SCRIPTS)/grt.tcl $(LANE_SCRIPTS)/load.tcl $(LANE_SDC)
+	$(call lane_step,5_1_grt,$<,grt.tcl,$(LANE_TREE_ENV))
+
+$(LANE)/5_2_route.odb: $(LANE)/5_1_grt.odb $(LANE_SCRIPTS)/route.tcl $(LANE_SCRIPTS)/load.tcl $(LANE_SDC) $(PNR_HOOKS)
+	$(call lane_step,5_2_route,$<,route.tcl,$(LANE_TREE_ENV))
+
+# fill, netlist and parasitics
+$(LANE)/6_final.odb: $(LANE)/5_2_route.odb $(LANE_SCRIPTS)/final.tcl $(LANE_SCRIPTS)/load.tcl $(LANE_SDC)
+	$(call lane_step,6_final,$<,final.tcl,$(LANE_TREE_ENV))
+
+$(LANE)/6_final.v $(LANE)/6_final.spef: $(LANE)/6_final.odb
+	@test -f $@ || { echo "$@ is written by the step that writes $<"; exit 1; }
+
+# GDS with the cells' layouts; the register file has none
+$(LANE)/6_final.gds: $(LANE)/6_final.def flow/gds.py
+	@echo "gds: $(LANE_LOGS)/gds.log"
+	@$(PYTHON) flow/gds.py --def $< --tech $(KLAYOUT_TECH) --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) \
+	  --gds $(CELL_GDS) --allow-empty 'fakeregfile_128x64' --out $@ > $(LANE_LOGS)/gds.log 2>&1 \
+	  || { tail -n 20 $(LANE_LOGS)/gds.log; exit 1; }
+
 # own floorplan and scan check
 LANE_CHECKED ?= $(LANE)/3_2_place.def
 lane-check: $(LANE_CHECKED)
@@ -69,7 +101,8 @@ lane-early: $(LANE)/3_2_place.def
 	$(SIGNOFF) run signoff/ifec_lane.toml --early $(LANE)/3_2_place.def
 
 # views for the top: each corner in a session of its own
-LANE_VIEW_SOURCE ?= $(LANE)/3_2_place.odb
+LANE_VIEW_SOURCE ?= $(LANE)/6_final.odb
+LANE_VIEW_SPEF ?= $(LANE)/6_final.spef
 LANE_VIEWS = $(LANE)/abstract/ifec_lane.lef $(foreach corner,SS TT FF,$(LANE)/abstract/ifec_lane_$(corner).lib)
 lane-abstract: $(LANE_VIEWS)
 
@@ -77,10 +110,11 @@ $(LANE)/abstract/ifec_lane.lef: $(LANE_VIEW_SOURCE) $(LANE_SCRIPTS)/abstract.tcl
 	@mkdir -p $(LANE)/abstract
 	$(call lane_step,abstract_lef,$<,abstract.tcl)
 
-$(LANE)/abstract/ifec_lane_%.lib: $(LANE_VIEW_SOURCE) $(LANE_SDC) $(LANE_SCRIPTS)/abstract.tcl
+$(LANE)/abstract/ifec_lane_%.lib: $(LANE_VIEW_SOURCE) $(LANE_VIEW_SPEF) $(LANE_SDC) $(LANE_SCRIPTS)/abstract.tcl
 	@mkdir -p $(LANE)/abstract $(LANE_LOGS)
 	@echo "abstract_$*: $(LANE_LOGS)/abstract_$*.log"
 	@$(LANE_ENV) LIBS="$(LIBS_$*)" LANE_INPUT=$< LANE_STEP=abstract_$* LANE_CORNER=$* LANE_TIMING_VIEW=1 \
+	  LANE_CLOCK_TREE=1 LANE_SPEF=$(LANE_VIEW_SPEF) \
 	  $(PNR) $(LANE_SCRIPTS)/abstract.tcl > $(LANE_LOGS)/abstract_$*.log 2>&1 \
 	  || { tail -n 30 $(LANE_LOGS)/abstract_$*.log; exit 1; }
 

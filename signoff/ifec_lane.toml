@@ -9,7 +9,8 @@ lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
 
 [files]
 synth = "build/ifec_lane/1_synth.v"
-def = "build/ifec_lane/3_2_place.def"
+def = "build/ifec_lane/6_final.def"
+gds = "build/ifec_lane/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -75,6 +75,24 @@ foreach inst [lreverse $srams] {
 set sram_west [lindex $sram_x end]
 puts [format "register files: x %s, y %.3f to %.3f" [lmap x [lsort -real $sram_x] { format %.3f $x }] $sram_y [expr {$sram_y + $sram_height}]]
 
+# input registers
+# The soft-bit registers stay in a column at the west edge, next to their pins. Left free, the placer drew about
+# a quarter of them 200 um east towards the gearbox, and the wire back to the pins broke the input budget.
+set input_width 8.0
+set input_region [odb::dbRegion_create $block input_registers]
+odb::dbBox_create $input_region 0 0 [expr {round($input_width * $dbu)}] [expr {round($height * $dbu)}]
+$input_region setRegionType INCLUSIVE
+set input_group [odb::dbGroup_create $input_region input_registers]
+set input_count 0
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^(beat_data\[\d+\]|beat_valid|beat_start)\$} $name]} {
+        $input_group addInst $inst
+        incr input_count
+    }
+}
+if {$input_count != 642} { error "floorplan: $input_count input registers found, 642 expected" }
+
 # rows and taps
 # Rows are cut 1 um round each SRAM, which keeps cells off its pins and its edges.
 tapcell -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R -distance 25 \

@@ -3,9 +3,18 @@ read_lef $env(TECH_LEF)
 foreach lef $env(CELL_LEFS) { read_lef $lef }
 read_lef $env(SRAM_LEF)
 
-# one corner's Liberty; the register file's view is typical only and serves every corner
-foreach lib $env(LIBS) { read_liberty $lib }
-read_liberty $env(SRAM_LIB)
+# Liberty: one corner, or from the clock tree on the slow and fast corners together, so that hold is repaired
+# at FF. The register file's view is typical only and serves every corner.
+if {[info exists env(LIBS_FAST)] && $env(LIBS_FAST) ne ""} {
+    define_corners slow fast
+    foreach lib $env(LIBS) { read_liberty -corner slow $lib }
+    read_liberty -corner slow $env(SRAM_LIB)
+    foreach lib $env(LIBS_FAST) { read_liberty -corner fast $lib }
+    read_liberty -corner fast $env(SRAM_LIB)
+} else {
+    foreach lib $env(LIBS) { read_liberty $lib }
+    read_liberty $env(SRAM_LIB)
+}
 
 # design
 if {[string match *.v $env(LANE_INPUT)]} {
@@ -26,6 +35,11 @@ set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* SDFL* DHL* DLL*}
 
 # the router's own options, where the build gives them
 if {[info exists env(PNR_HOOKS)] && $env(PNR_HOOKS) ne ""} { source $env(PNR_HOOKS) }
+if {[llength [info commands lane_extraction_rules]]} { lane_extraction_rules $env(RCX_RULES) }
+# The timing views are written as the timer reads the layout, without the aim's factors.
+if {$::clock_tree_built && ![info exists env(LANE_TIMING_VIEW)] && [llength [info commands lane_signoff_aim]]} {
+    lane_signoff_aim
+}
 
 set step $env(LANE_STEP)
 set reports $env(LANE_DIR)/reports

@@ -37,8 +37,10 @@ foreach inst $flops {
     foreach iterm [$inst getITerms] {
         if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} { dict set nets [[$iterm getMTerm] getName] [$iterm getNet] }
     }
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set scan_flop [odb::dbInst_create $block $twin $name]
+    if {$group ne "NULL"} { $group addInst $scan_flop }
     dict for {pin net} $nets { [$scan_flop findITerm $pin] connect $net }
     [$scan_flop findITerm SE] connect $scan_en
     incr swapped

@@ -1,0 +1,52 @@
+source [file join [file dirname [info script]] load.tcl]
+
+set block [ord::get_db_block]
+
+# Clock wires are estimated as M5, where the tree runs, in place of the platform's mean of all layers.
+set_wire_rc -clock -layer M5
+
+# tree from the south-edge pin
+# Port registers at both ends of the strip must stay within 30 ps of the mean arrival, so skew is bounded well
+# inside that.
+set tree_options [expr {[llength [info commands lane_clock_tree_options]] ? [lane_clock_tree_options] : {}}]
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -max_skew 20 -max_slew 45 {*}$tree_options
+set_propagated_clock [all_clocks]
+
+# Port budgets now count from the registers' mean clock arrival, which the SDC takes from the tree.
+set ::clock_tree_built 1
+read_sdc $env(LANE_SDC)
+set_propagated_clock [all_clocks]
+if {[llength [info commands lane_signoff_aim]]} { lane_signoff_aim }
+estimate_parasitics -placement
+
+report_clock_skew > $reports/$step.skew.txt
+report_clock_latency -include_internal_latency > $reports/$step.latency.txt
+
+# setup at SS, then hold at both corners
+if {[llength [info commands lane_repair_design]]} { lane_repair_design } else { repair_design }
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# reports
+report_design_area
+report_clock_skew >> $reports/$step.skew.txt
+report_checks -path_delay max -scenes slow -group_path_count 20 -fields {fanout capacitance slew} > $reports/$step.setup.txt
+report_checks -path_delay min -scenes fast -group_path_count 10 > $reports/$step.hold_fast.txt
+report_checks -path_delay min -scenes slow -group_path_count 10 > $reports/$step.hold_slow.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/$step.electrical.txt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+set summary [open $reports/$step.slack.txt w]
+puts $summary "setup [worst_slack -max]"
+puts $summary "hold [worst_slack -min]"
+close $summary
+
+write_db $env(LANE_DIR)/$step.odb
+write_def $env(LANE_DIR)/$step.def

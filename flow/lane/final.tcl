@@ -1,0 +1,34 @@
+source [file join [file dirname [info script]] load.tcl]
+
+# fill
+# Plain fillers only, in every flavour so that each gap takes its neighbours' implant: decap cells added after
+# routing can break the spacing to wires on M1.
+filler_placement [concat {*}[lmap flavour {L R SL} { list FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour }]]
+global_connect
+check_placement
+
+# The database and DEF are written before extraction, which would drop the router's patches.
+write_db $env(LANE_DIR)/$step.odb
+write_def $env(LANE_DIR)/$step.def
+write_verilog -remove_cells {FILLER* TAPCELL*} $env(LANE_DIR)/$step.v
+
+# extraction: the kit has one set of rules, which serves both corners
+extract_parasitics -ext_model_file $env(RCX_RULES)
+write_spef $env(LANE_DIR)/$step.spef
+foreach corner {slow fast} { read_spef -corner $corner $env(LANE_DIR)/$step.spef }
+
+# reports
+report_design_area
+report_clock_skew > $reports/$step.skew.txt
+report_checks -path_delay max -scenes slow -group_path_count 20 -fields {fanout capacitance slew} > $reports/$step.setup.txt
+report_checks -path_delay min -scenes fast -group_path_count 10 > $reports/$step.hold_fast.txt
+report_checks -path_delay min -scenes slow -group_path_count 10 > $reports/$step.hold_slow.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/$step.electrical.txt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+set summary [open $reports/$step.slack.txt w]
+puts $summary "setup [worst_slack -max]"
+puts $summary "hold [worst_slack -min]"
+close $summary

@@ -1,0 +1,37 @@
+source [file join [file dirname [info script]] load.tcl]
+
+# Signals stay on M2 to M6 and the tree on M4 to M6; M1 carries only the rails and the cells' own pins.
+set_routing_layers -signal M2-M6 -clock M4-M6
+
+global_route -congestion_report_file $reports/$step.congestion.rpt -verbose
+
+# repair on the global routes, whose nets are routed again at the end
+estimate_parasitics -global_routing
+global_route -start_incremental
+if {[llength [info commands lane_repair_design]]} { lane_repair_design } else { repair_design }
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/$step.congestion_repaired.rpt
+check_placement
+
+# ASAP7's technology LEF has no antenna rules, so there is nothing to repair before detailed routing.
+
+# reports
+estimate_parasitics -global_routing
+report_design_area
+report_checks -path_delay max -scenes slow -group_path_count 20 -fields {fanout capacitance slew} > $reports/$step.setup.txt
+report_checks -path_delay min -scenes fast -group_path_count 10 > $reports/$step.hold_fast.txt
+report_checks -path_delay min -scenes slow -group_path_count 10 > $reports/$step.hold_slow.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/$step.electrical.txt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+set summary [open $reports/$step.slack.txt w]
+puts $summary "setup [worst_slack -max]"
+puts $summary "hold [worst_slack -min]"
+close $summary
+
+write_db $env(LANE_DIR)/$step.odb
+write_def $env(LANE_DIR)/$step.def
