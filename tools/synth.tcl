@@ -1,6 +1,6 @@
-set option [dict create -macro_libs {} -lefs {} -rc {} -blackbox {} -mode func -threads 1 -slvt_max 32 -leak_price 0.04 -effort medium -late_derate {}]
+set option [dict create -macro_libs {} -lefs {} -rc {} -blackbox {} -mode func -threads 1 -slvt_max 32 -leak_price 0.04 -effort medium -late_derate {} -stages {}]
 foreach {key value} $argv {
-    if {$key ni {-top -files -sdc -netlist -reports -libs -macro_libs -lefs -rc -blackbox -mode -threads -slvt_max -leak_price -effort -late_derate}} {
+    if {$key ni {-top -files -sdc -netlist -reports -libs -macro_libs -lefs -rc -blackbox -mode -threads -slvt_max -leak_price -effort -late_derate -stages}} {
         error "synth.tcl: unknown word $key"
     }
     dict set option $key $value
@@ -61,7 +61,12 @@ read_sdc -read_dir /opt/signoff $sdc
 # draws longer than the estimate.
 if {$late_derate ne ""} { set_timing_derate -late -cell_delay $late_derate }
 
-synthesize -effort $effort
+# The inner stages only guide the equivalence checker, and leave the netlist as it is.
+if {$stages eq ""} {
+    synthesize -effort $effort
+} else {
+    synthesize -effort $effort -stages $stages
+}
 
 # reports
 report_results > $reports/results.txt
