@@ -34,3 +34,7 @@ proc lane_clock_tree_options {} {
 proc lane_repair_routed {} {
     repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)]
 }
+
+# Effort of placement, repair and routing. High effort took the lane's routed slack from -38 to -10 ps on the
+# router's sign-off reading, in about five minutes more; the build sets LANE_EFFORT to try another.
+set_effort [expr {[info exists ::env(LANE_EFFORT)] ? $::env(LANE_EFFORT) : "high"}]
