@@ -12,24 +12,32 @@ LANE_LEF = $(LANE_ABSTRACT)/ifec_lane.lef
 LANE_LIB_SS = $(LANE_ABSTRACT)/ifec_lane_SS.lib
 LANE_LIB_FF = $(LANE_ABSTRACT)/ifec_lane_FF.lib
 
+# the router's own options
+TOP_HOOKS ?= tools/top_hooks.tcl
+
 # what every layout step is given
-TOP_ENV = TOP_DIR=$(TOP) TOP_SDC=$(TOP_SDC) SIGNOFF_MODE=func PLATFORM_DIR=$(PLATFORM_DIR) \
+TOP_ENV = TOP_DIR=$(TOP) TOP_SDC=$(TOP_SDC) SIGNOFF_MODE=func PLATFORM_DIR=$(PLATFORM_DIR) TOP_HOOKS=$(TOP_HOOKS) \
   TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" LANE_LEF=$(LANE_LEF) RC_TCL=$(RC_TCL) \
   LIBS_SLOW="$(LIBS_SS) $(LANE_LIB_SS)" LIBS_FAST="$(LIBS_FF) $(LANE_LIB_FF)"
 
-# one step: a log, and its tail on failure
+# one step: a log, and its tail on failure; steps behind the clock tree add TOP_CLOCK_TREE=1
 define top_step
 	@mkdir -p $(TOP_LOGS) $(TOP)/reports
 	@echo "$(1): $(TOP_LOGS)/$(1).log"
-	@$(TOP_ENV) TOP_INPUT=$(2) TOP_STEP=$(1) $(PNR) $(TOP_SCRIPTS)/$(3) > $(TOP_LOGS)/$(1).log 2>&1 \
+	@$(TOP_ENV) $(4) TOP_INPUT=$(2) TOP_STEP=$(1) $(PNR) $(TOP_SCRIPTS)/$(3) > $(TOP_LOGS)/$(1).log 2>&1 \
 	  || { tail -n 30 $(TOP_LOGS)/$(1).log; exit 1; }
 endef
 
-.PHONY: top-synth top-floorplan top-place top-check top-early top-picture top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds top-check top-early top-picture top-clean
 
 top-synth: $(TOP)/1_synth.v
-top-floorplan: $(TOP)/2_2_pdn.odb
+top-floorplan: $(TOP)/2_3_pdn.odb
 top-place: $(TOP)/3_place.odb
+top-cts: $(TOP)/4_cts.odb
+top-grt: $(TOP)/5_1_grt.odb
+top-route: $(TOP)/5_2_route.odb
+top-final: $(TOP)/6_final.odb
+top-gds: $(TOP)/6_final.gds
 
 # synthesis
 # The lane's sources give its ports, and it stays a box timed by its slow view.
@@ -47,16 +55,47 @@ $(TOP)/1_synth.v: $(TOP)/sources.f $(TOP_SOURCES) $(TOP_SDC) $(SYNTH_SCRIPT) $(L
 	  || { tail -n 30 $(TOP_LOGS)/1_synth.log; exit 1; }
 	@cat $(TOP)/reports/synth/threshold.txt
 
-# floorplan and grid
+# floorplan, scan flops and grid
 $(TOP)/2_1_floorplan.odb: $(TOP)/1_synth.v $(TOP_SCRIPTS)/floorplan.tcl $(TOP_SCRIPTS)/load.tcl $(TOP_SDC) $(LANE_LEF) $(LANE_LIB_FF)
 	$(call top_step,2_1_floorplan,$<,floorplan.tcl)
 
-$(TOP)/2_2_pdn.odb: $(TOP)/2_1_floorplan.odb $(TOP_SCRIPTS)/pdn.tcl
-	$(call top_step,2_2_pdn,$<,pdn.tcl)
+$(TOP)/2_2_scan.odb: $(TOP)/2_1_floorplan.odb $(TOP_SCRIPTS)/scan.tcl
+	$(call top_step,2_2_scan,$<,scan.tcl)
 
-# placement
-$(TOP)/3_place.odb: $(TOP)/2_2_pdn.odb $(TOP_SCRIPTS)/place.tcl
+$(TOP)/2_3_pdn.odb: $(TOP)/2_2_scan.odb $(TOP_SCRIPTS)/pdn.tcl
+	$(call top_step,2_3_pdn,$<,pdn.tcl)
+
+# chains stitched by place, then placement
+$(TOP)/3_1_stitch.odb: $(TOP)/2_3_pdn.odb $(TOP_SCRIPTS)/stitch.tcl
+	$(call top_step,3_1_stitch,$<,stitch.tcl)
+
+$(TOP)/3_place.odb: $(TOP)/3_1_stitch.odb $(TOP_SCRIPTS)/place.tcl $(TOP_HOOKS)
 	$(call top_step,3_place,$<,place.tcl)
+
+# clock trees, then repair against the propagated clocks
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(TOP_SCRIPTS)/cts.tcl $(TOP_SCRIPTS)/clock_lanes.tcl $(TOP_HOOKS)
+	$(call top_step,4_cts,$<,cts.tcl,TOP_CLOCK_TREE=0)
+
+# global routing with repair, then the router
+$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb $(TOP_SCRIPTS)/grt.tcl $(TOP_SCRIPTS)/clock_lanes.tcl $(TOP_HOOKS)
+	$(call top_step,5_1_grt,$<,grt.tcl,TOP_CLOCK_TREE=1)
+
+$(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb $(TOP_SCRIPTS)/route.tcl $(TOP_HOOKS)
+	$(call top_step,5_2_route,$<,route.tcl,TOP_CLOCK_TREE=1)
+	@cat $(TOP)/reports/5_2_route.violations.txt
+
+# fill, netlist and parasitics at both corners
+$(TOP)/6_final.odb: $(TOP)/5_2_route.odb $(TOP_SCRIPTS)/final.tcl $(TOP_SCRIPTS)/clock_lanes.tcl $(TOP_HOOKS)
+	$(call top_step,6_final,$<,final.tcl,TOP_CLOCK_TREE=1)
+
+# GDS: the top streamed from its DEF, with the kit's cells and the lane's own GDS
+LANE_GDS ?= $(BUILD)/ifec_lane/6_final.gds
+
+$(TOP)/6_final.gds: $(TOP)/6_final.odb flow/gds.py $(LANE_GDS)
+	@echo "6_final.gds: $(TOP_LOGS)/6_final_gds.log"
+	@$(PYTHON) flow/gds.py --def $(TOP)/6_final.def --tech $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(LANE_LEF) --gds $(CELL_GDS) $(LANE_GDS) --allow-empty 'fake.*' \
+	  --out $@ > $(TOP_LOGS)/6_final_gds.log 2>&1 || { tail -n 30 $(TOP_LOGS)/6_final_gds.log; exit 1; }
 
 # own floorplan check
 TOP_CHECKED ?= $(TOP)/3_place.odb

@@ -235,8 +235,10 @@ foreach bterm [$block getBTerms] {
         lappend spine_ports [$bterm getName]
     }
 }
+# These take M4 alone, because the grid's M6 straps cross the spine from the west edge and would short pins
+# placed on their tracks.
 set_io_pin_constraint -pin_names $spine_ports -region left:$spine_bottom-$spine_top
-place_pins -hor_layers {M4 M6} -ver_layers {M5}
+place_pins -hor_layers M4 -ver_layers M5
 
 report_design_area
 save_step

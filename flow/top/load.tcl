@@ -19,12 +19,18 @@ if {[string match *.v $env(TOP_INPUT)]} {
     read_db $env(TOP_INPUT)
     set_routing_layers -signal $signal_layers
 }
+# Behind the clock tree the port budgets count from the registers' mean clock arrival, which the SDC finds.
+set ::clock_tree_built [expr {[info exists env(TOP_CLOCK_TREE)] && $env(TOP_CLOCK_TREE)}]
 read_sdc $env(TOP_SDC)
+if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
 source $env(RC_TCL)
 
 # cells for repair
 # The smallest cells are kept out for pin access, and new flops and clock gates come only from synthesis and scan.
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* SDF* DHL* DLL*}]
+
+# the router's own options, where the build gives them
+if {[info exists env(TOP_HOOKS)] && $env(TOP_HOOKS) ne ""} { source $env(TOP_HOOKS) }
 
 set step $env(TOP_STEP)
 set top_dir $env(TOP_DIR)

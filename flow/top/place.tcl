@@ -12,10 +12,25 @@ foreach port {scan_en test_mode} {
     set_dont_touch [get_cells [$buffer getName]]
 }
 
+# density at the spine's east end
+# The switch settles where the lanes' outputs come up the east margin and the symbols leave east, and at
+# full density the margin beside the corners of lanes 1 and 2 asked the router for about 119% of its tracks.
+# A soft, partial blockage keeps the cells there at half density.
+set block [ord::get_db_block]
+set reach [ord::microns_to_dbu 8.0]
+foreach name {u_lane1 u_lane2} {
+    set box [[$block findInst $name] getBBox]
+    set edge [expr {$name eq "u_lane1" ? [$box yMin] : [$box yMax]}]
+    set blockage [odb::dbBlockage_create $block [expr {[$box xMax] - $reach}] [expr {$edge - $reach}] \
+        [[$block getDieArea] xMax] [expr {$edge + $reach}]]
+    $blockage setSoft
+    $blockage setMaxDensity 50
+}
+
 # placement
 global_placement -timing_driven -density 0.6
 estimate_parasitics -placement
-repair_design -case_ports
+if {[llength [info commands top_repair_design]]} { top_repair_design } else { repair_design }
 
 # setup repair
 # The outer lanes' reset and scan pins lie 80 to 300 um from the spine, further than the repair of
@@ -29,6 +44,12 @@ improve_placement
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
+
+# The blockages go once the cells stand, because a DEF may not give one placement blockage both SOFT and
+# PARTIAL, and the sign-off's reader stops at it.
+foreach blockage [$block getBlockages] {
+    odb::dbBlockage_destroy $blockage
+}
 check_placement
 
 # reports

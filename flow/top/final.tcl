@@ -1,0 +1,46 @@
+source [file join [file dirname [info script]] load.tcl]
+
+# fill
+# Plain fillers only, since decap cells added after routing can break the spacing to wires on M1. Every
+# threshold flavour is offered, because a gap takes the implant of the cells beside it.
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+    FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+global_connect
+check_placement
+
+# The database and DEF are written before extraction, which would drop the router's patches.
+save_step
+write_verilog -remove_cells {FILLER* TAPCELL*} $top_dir/$step.v
+
+# extraction
+# The rules hold no via resistance, so each cut layer takes the platform's value per cut (its setRC
+# figures, in ohms). The kit has one set of rules, and its result serves both corners.
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
+foreach corner {slow fast} {
+    write_spef $top_dir/$step.$corner.spef
+    read_spef -corner $corner $top_dir/$step.$corner.spef
+}
+
+# reports
+report_design_area
+source [file join [file dirname [info script]] clock_lanes.tcl]
+clock_report $reports/$step.lanes.txt
+report_clock_skew -digits 1 > $reports/$step.skew.txt
+report_clock_skew -hold -digits 1 >> $reports/$step.skew.txt
+report_clock_latency -include_internal_latency -digits 1 > $reports/$step.latency.txt
+report_checks -path_delay max -scenes slow -group_path_count 20 -fields {fanout capacitance slew} -digits 1 \
+    > $reports/$step.setup.txt
+report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 > $reports/$step.hold_fast.txt
+report_checks -path_delay min -scenes slow -group_path_count 10 -digits 1 > $reports/$step.hold_slow.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/$step.electrical.txt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+set summary [open $reports/$step.slack.txt w]
+puts $summary "setup [worst_slack -max]"
+puts $summary "hold [worst_slack -min]"
+close $summary

@@ -1,0 +1,55 @@
+source [file join [file dirname [info script]] load.tcl]
+
+# Signals stay on M2 to M7 and the trees on M4 to M7; M1 carries only the rails and the cells' own pins.
+set_routing_layers -signal $signal_layers -clock M4-M7
+
+global_route -congestion_report_file $reports/$step.congestion.rpt -verbose
+
+# timing on the global routes, before any repair
+estimate_parasitics -global_routing
+set routed $reports/$step.routed.txt
+report_worst_slack -max -digits 1 > $routed
+report_tns -digits 1 >> $routed
+report_worst_slack -min -digits 1 >> $routed
+
+# lanes balanced with the top's registers on the routed spurs, then repair on the global routes, whose
+# nets are routed again at the end
+source [file join [file dirname [info script]] clock_lanes.tcl]
+clock_report $reports/$step.lanes_routed.txt
+global_route -start_incremental
+balance_lanes -global_routing {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L \
+    BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} 5.0
+detailed_placement
+estimate_parasitics -global_routing
+if {[llength [info commands top_repair_design]]} { top_repair_design } else { repair_design }
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/$step.congestion_repaired.rpt
+check_placement
+
+# antennas
+# The technology LEF states no antenna rules, so the check finds nothing to repair; it runs so that rules
+# added to the platform would show here.
+check_antennas -report_file $reports/$step.antenna.txt
+
+# reports
+estimate_parasitics -global_routing
+report_design_area
+clock_report $reports/$step.lanes.txt
+report_clock_skew -digits 1 > $reports/$step.skew.txt
+report_checks -path_delay max -scenes slow -group_path_count 20 -fields {fanout capacitance slew} -digits 1 \
+    > $reports/$step.setup.txt
+report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 > $reports/$step.hold_fast.txt
+report_checks -path_delay min -scenes slow -group_path_count 10 -digits 1 > $reports/$step.hold_slow.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/$step.electrical.txt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+set summary [open $reports/$step.slack.txt w]
+puts $summary "setup [worst_slack -max]"
+puts $summary "hold [worst_slack -min]"
+close $summary
+
+save_step
