@@ -50,6 +50,8 @@ include flow/lane.mk
 .PHONY: lane-slack top-slack
 lane-slack:
 	$(PYTHON) scripts/check_slack.py --level ifec_lane --stage placed --slack $(BUILD)/ifec_lane/reports/3_2_place.slack.txt
+	$(PYTHON) scripts/check_slack.py --level ifec_lane --stage routed --slack $(BUILD)/ifec_lane/reports/6_final.slack.txt \
+	  --drc $(BUILD)/ifec_lane/reports/5_2_route.drc.txt
 
 top-slack:
 	$(PYTHON) scripts/check_slack.py --level ifec_top --stage placed --slack $(BUILD)/ifec_top/reports/3_place.slack.txt

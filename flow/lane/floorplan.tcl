@@ -20,6 +20,13 @@ set height [expr {$rows * $row_height}]
 initialize_floorplan -site $site_name -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
 make_tracks
 
+# The rails on the south and north edges lie half outside the die, and the grid puts almost no vias on them, so
+# the first and last rows are taken out. With cells there the edge rails dropped 5% of the supply.
+foreach row [$block getRows] {
+    set row_y [[$row getBBox] yMin]
+    if {$row_y == 0 || $row_y >= round(($height - $row_height) * $dbu) - 1} { odb::dbRow_destroy $row }
+}
+
 # M6 tracks stand in step with the M4 tracks modulo 16 nm, the two pitches' common step, so that a copy of the lane
 # mirrored about x finds both layers' pins on the top's tracks, provided that the top's own grids are in step too.
 set m4_grid [$block findTrackGrid [$tech findLayer M4]]
