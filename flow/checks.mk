@@ -1,0 +1,70 @@
+FLAT = $(BUILD)/flat
+FLAT_THREADS ?= 4
+FLAT_SDC = constraints/ifec_top.sdc
+FLAT_MODES = func shift
+FLAT_CORNERS = SS FF
+
+# final views of both levels
+LANE_NETLIST ?= $(BUILD)/ifec_lane/6_final.v
+LANE_SPEF ?= $(BUILD)/ifec_lane/6_final.spef
+LANE_SPEF_SS ?= $(LANE_SPEF)
+LANE_SPEF_FF ?= $(LANE_SPEF)
+LANE_FINAL_DEF ?= $(BUILD)/ifec_lane/6_final.def
+TOP_NETLIST ?= $(BUILD)/ifec_top/6_final.v
+TOP_SPEF_SS ?= $(BUILD)/ifec_top/6_final.slow.spef
+TOP_SPEF_FF ?= $(BUILD)/ifec_top/6_final.fast.spef
+TOP_FINAL_DEF ?= $(BUILD)/ifec_top/6_final.def
+# the lane's outline as the top placed it
+LANE_VIEW_LEF ?= $(LANE_LEF)
+BENCH_REPORTS ?= $(BUILD)/signoff/ifec_top/report.json $(BUILD)/signoff/ifec_lane/report.json
+
+# databases behind the clock tree for the estimate
+LANE_ESTIMATED ?= $(BUILD)/ifec_lane/4_cts.odb
+TOP_ESTIMATED ?= $(BUILD)/ifec_top/4_cts.odb
+
+# one session a mode and corner: mode, corner, lane netlist, top netlist, lane SPEF, top SPEF, folder, key prefix
+define flat_session
+	@mkdir -p $(7)/logs
+	@echo "flat $(1) $(2): $(7)/logs/$(1)_$(2).log"
+	@FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(LIBS_$(2))" SRAM_LIB=$(SRAM_LIB) LANE_NETLIST=$(3) TOP_NETLIST=$(4) \
+	  LANE_SPEF=$(5) TOP_SPEF=$(6) TOP_SDC=$(FLAT_SDC) FLAT_OUT=$(7) FLAT_PREFIX=$(8) \
+	  $(PNR) scripts/flat_timing.tcl > $(7)/logs/$(1)_$(2).log 2>&1 || { tail -n 20 $(7)/logs/$(1)_$(2).log; exit 1; }
+
+endef
+
+.PHONY: flat-timing flat-estimate targets
+flat-timing flat-estimate: THREADS = $(FLAT_THREADS)
+
+# flat timing on the final netlists and extracted parasitics
+flat-timing:
+	@for input in $(LANE_NETLIST) $(TOP_NETLIST) $(LANE_SPEF_SS) $(LANE_SPEF_FF) $(TOP_SPEF_SS) $(TOP_SPEF_FF); do \
+	  test -f $$input || { echo "flat-timing: $$input is missing (make flat-estimate times the databases behind the clock tree)"; exit 1; }; \
+	done
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_session,$(mode),$(corner),$(LANE_NETLIST),$(TOP_NETLIST),$(LANE_SPEF_$(corner)),$(TOP_SPEF_$(corner)),$(FLAT),flat)))
+	$(PYTHON) scripts/check_flat.py --prefix flat $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(mode)_$(corner).summary))
+
+# The estimate times the databases with wires estimated from placement, for work before extraction. Its
+# keys start with flat-estimate, so that signoff/pending never covers them.
+flat-estimate:
+	@mkdir -p $(FLAT)/estimate/logs
+	@rm -f $(FLAT)/estimate/logs/ifec_lane.log $(FLAT)/estimate/logs/ifec_top.log
+	@for level in lane top; do \
+	  input=$$(test $$level = lane && echo $(LANE_ESTIMATED) || echo $(TOP_ESTIMATED)); \
+	  echo "flat estimate ifec_$$level: $(FLAT)/estimate/logs/ifec_$$level.log"; \
+	  for step in write check; do \
+	    FLAT_STEP=$$step FLAT_INPUT=$$input FLAT_LIBS="$(LIBS_SS) $(SRAM_LIB)" FLAT_SDC=constraints/ifec_$$level.sdc \
+	      RC_TCL=$(RC_TCL) FLAT_SPEF=$(FLAT)/estimate/ifec_$$level.spef FLAT_NETLIST=$(FLAT)/estimate/ifec_$$level.v \
+	      $(PNR) scripts/flat_estimate.tcl >> $(FLAT)/estimate/logs/ifec_$$level.log 2>&1 \
+	      || { tail -n 20 $(FLAT)/estimate/logs/ifec_$$level.log; exit 1; }; \
+	  done; \
+	done
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_session,$(mode),$(corner),$(FLAT)/estimate/ifec_lane.v,$(FLAT)/estimate/ifec_top.v,$(FLAT)/estimate/ifec_lane.spef,$(FLAT)/estimate/ifec_top.spef,$(FLAT)/estimate,flat-estimate)))
+	$(PYTHON) scripts/check_flat.py --prefix flat-estimate $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT)/estimate/$(mode)_$(corner).summary))
+
+# targets that the sign-off command does not measure
+targets:
+	$(PYTHON) scripts/check_targets.py --lane-def $(LANE_FINAL_DEF) --top-def $(TOP_FINAL_DEF) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(LANE_VIEW_LEF) \
+	  --lane-netlist $(LANE_NETLIST) --top-netlist $(TOP_NETLIST) \
+	  --flat $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(mode)_$(corner).summary)) \
+	  --bench $(BENCH_REPORTS)

@@ -1,0 +1,319 @@
+#!/usr/bin/env python3
+"""Holds the final layouts, netlists, flat timing and bench figures to the targets that sign-off does not measure.
+
+Exit status 0 means every check passed, 1 that one failed or could not read its input.
+"""
+
+import argparse
+import json
+import re
+import sys
+from pathlib import Path
+
+UTILISATION = 56.0
+UTILISATION_BAND = 8.0
+CHANNEL_MAX = 10.0
+SLVT_MAX = 32.0
+PORT_SKEW_MAX = 30.0
+THROUGHPUT_MIN = 235.9
+LATENCY_MAX = 18
+LANES = 4
+PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+VERILOG_WORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1"}
+
+
+class InputError(Exception):
+    pass
+
+
+def read_lef(paths):
+    masters = {}
+    for path in paths:
+        text = Path(path).read_text()
+        for block in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1\s*$", text, re.M | re.S):
+            size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", block.group(2), re.M)
+            klass = re.search(r"^\s*CLASS\s+([^;]+);", block.group(2), re.M)
+            if not size or not klass:
+                raise InputError(f"{path}: macro {block.group(1)} has no SIZE or CLASS")
+            masters[block.group(1)] = (float(size.group(1)), float(size.group(2)), klass.group(1).split())
+    if not masters:
+        raise InputError("no LEF macro read")
+    return masters
+
+
+def read_def(path):
+    """Units, core box from the rows, and components as (name, master, x, y, orientation)."""
+    text = Path(path).read_text()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    if not units:
+        raise InputError(f"{path}: no UNITS")
+    dbu = float(units.group(1))
+    rows = re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) (\S+) DO (\d+) BY (\d+) STEP (\d+) (\d+) ;", text, re.M)
+    section = re.search(r"^COMPONENTS (\d+) ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not rows or not section:
+        raise InputError(f"{path}: no ROW or COMPONENTS section")
+    components = []
+    for statement in section.group(2).split(";"):
+        words = statement.split()
+        if not words:
+            continue
+        if words[0] != "-" or len(words) < 3:
+            raise InputError(f"{path}: cannot read the component '{statement.strip()[:80]}'")
+        place = None
+        for index, word in enumerate(words):
+            if word in ("PLACED", "FIXED", "FIRM", "COVER"):
+                place = (float(words[index + 2]) / dbu, float(words[index + 3]) / dbu, words[index + 5])
+        components.append((words[1].replace("\\", ""), words[2], place))
+    if len(components) != int(section.group(1)):
+        raise InputError(f"{path}: {len(components)} components read, {section.group(1)} declared")
+    rows = [(int(x), int(y), int(across), int(up), int(step_x), int(step_y))
+            for x, y, orient, across, up, step_x, step_y in rows]
+    return dbu, rows, components
+
+
+def core_box(dbu, rows, site_height):
+    left = min(row[0] for row in rows) / dbu
+    bottom = min(row[1] for row in rows) / dbu
+    right = max(row[0] + row[2] * row[4] for row in rows) / dbu
+    top = max(row[1] + (row[3] - 1) * row[5] for row in rows) / dbu + site_height
+    return left, bottom, right, top
+
+
+class Report:
+    def __init__(self):
+        self.failures = 0
+
+    def check(self, ok, text):
+        print(("pass  " if ok else "FAIL  ") + text)
+        if not ok:
+            self.failures += 1
+
+
+def check_utilisation(arguments, report):
+    masters = read_lef(arguments.lef)
+    dbu, rows, components = read_def(arguments.lane_def)
+
+    # Rows step along x only, so each is one cell high.
+    heights = {round(height, 4) for width, height, klass in masters.values() if klass == ["CORE"]}
+    if len(heights) != 1:
+        raise InputError(f"cell LEFs give {len(heights)} cell heights, one expected")
+    left, bottom, right, top = core_box(dbu, rows, heights.pop())
+    core = (right - left) * (top - bottom)
+    cells = macros = 0.0
+    counted = skipped = 0
+    for name, master, place in components:
+        if master not in masters:
+            raise InputError(f"no LEF macro {master} for {name}")
+        width, height, klass = masters[master]
+        if klass[0] == "CORE" and klass[1:] == ["SPACER"]:
+            skipped += 1
+            continue
+        if klass[0] == "BLOCK":
+            macros += width * height
+        else:
+            cells += width * height
+        counted += 1
+    utilisation = 100 * (cells + macros) / core
+    report.check(abs(utilisation - UTILISATION) <= UTILISATION_BAND,
+                 f"partition utilisation {utilisation:.1f}%: {cells:.0f} um2 of cells and taps and {macros:.0f} um2 "
+                 f"of macros ({counted} instances; {skipped} fill and decap cells left out) over a core of "
+                 f"{right - left:.2f} x {top - bottom:.2f} um; target {UTILISATION:.0f}% +- {UTILISATION_BAND:.0f}")
+
+
+def check_channels(arguments, report):
+    masters = read_lef(arguments.lef)
+    if "ifec_lane" not in masters:
+        raise InputError("no LEF gives the size of ifec_lane")
+    width, height, klass = masters["ifec_lane"]
+    dbu, rows, components = read_def(arguments.top_def)
+    boxes = []
+    for name, master, place in components:
+        if master != "ifec_lane":
+            continue
+        if place is None:
+            raise InputError(f"{name} is not placed")
+        x, y, orient = place
+        across, up = (height, width) if orient in ("E", "W", "FE", "FW") else (width, height)
+        boxes.append((name, x, y, x + across, y + up))
+    if len(boxes) != LANES:
+        raise InputError(f"{len(boxes)} instances of ifec_lane in {arguments.top_def}, {LANES} expected")
+    boxes.sort(key=lambda box: -box[2])
+    gaps = []
+    for upper, lower in zip(boxes, boxes[1:]):
+        overlap = min(upper[3], lower[3]) - max(upper[1], lower[1])
+        gaps.append((upper[0], lower[0], upper[2] - lower[4], overlap))
+    spine = len(gaps) // 2
+    for index, (upper, lower, gap, overlap) in enumerate(gaps):
+        if index == spine:
+            report.check(gap > CHANNEL_MAX, f"spine between {upper} and {lower} {gap:.3f} um, no plain channel")
+            continue
+        report.check(0 < gap <= CHANNEL_MAX and overlap > 0,
+                     f"plain channel between {upper} and {lower} {gap:.3f} um over {max(overlap, 0):.1f} um of "
+                     f"length, at most {CHANNEL_MAX:.0f}")
+
+
+def count_flavours(path, module):
+    text = Path(path).read_text()
+    body = re.search(r"^\s*module\s+\\?" + re.escape(module) + r"\s*\((.*?)^\s*endmodule", text, re.M | re.S)
+    if not body:
+        raise InputError(f"{path}: no module {module}")
+    counts = {"L": 0, "R": 0, "SL": 0}
+    others = {}
+    for line in body.group(1).splitlines():
+        found = re.match(r"\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", line)
+        if not found or found.group(1) in VERILOG_WORDS:
+            continue
+        master = found.group(1)
+        if PHYSICAL_ONLY.match(master):
+            continue
+        flavour = re.search(r"_ASAP7_75t_(SL|L|R)$", master)
+        if flavour:
+            counts[flavour.group(1)] += 1
+        else:
+            others[master] = others.get(master, 0) + 1
+    return counts, others
+
+
+def check_slvt(arguments, report):
+    for label, path, module in (("ifec_lane", arguments.lane_netlist, "ifec_lane"),
+                                ("ifec_top", arguments.top_netlist, "ifec_top")):
+        if path is None:
+            raise InputError(f"no netlist of {label} given")
+        counts, others = count_flavours(path, module)
+        total = sum(counts.values())
+        share = 100 * counts["SL"] / total if total else 0.0
+        blocks = ", ".join(f"{number} {master}" for master, number in sorted(others.items()))
+        report.check(total > 0 and share <= SLVT_MAX,
+                     f"{label}: SLVT {share:.1f}% of {total} cells (LVT {counts['L']}, RVT {counts['R']}, "
+                     f"SLVT {counts['SL']}; limit {SLVT_MAX:.0f}%)" + (f", besides {blocks}" if blocks else ""))
+
+
+def read_summary(path):
+    figures = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split()
+        if not words:
+            continue
+        if len(words) != 2 or not re.fullmatch(r"-?\d+(\.\d+)?", words[1]):
+            raise InputError(f"{path}:{number}: unparsed line: {line}")
+        figures[words[0]] = float(words[1])
+    return figures
+
+
+def check_clocks(arguments, report):
+    figures = {}
+    for path in arguments.flat:
+        figures.update(read_summary(path))
+    pattern = re.compile(re.escape(arguments.prefix) + r"-(\w+)-(SS|FF)-clock-")
+    sessions = sorted({found.groups() for found in map(pattern.match, figures) if found})
+    for needed in (("func", "SS"), ("func", "FF")):
+        if needed not in sessions:
+            raise InputError(f"no clock arrivals of mode {needed[0]} at {needed[1]} in {', '.join(arguments.flat)}")
+    groups = [f"lane{lane}-{side}" for lane in range(LANES) for side in ("inputs", "outputs")] + ["switch"]
+    for mode, corner in sessions:
+        base = f"{arguments.prefix}-{mode}-{corner}-clock"
+        found = {}
+        for group in groups:
+            keys = [f"{base}-{group}-{part}" for part in ("count", "mean", "middle-min", "middle-max")]
+            missing = [key for key in keys if key not in figures]
+            if missing:
+                raise InputError(f"no figure {missing[0]}")
+            found[group] = [figures[key] for key in keys]
+        registers = sum(count for count, mean, low, high in found.values())
+        centre = sum(count * mean for count, mean, low, high in found.values()) / registers
+        low = min(values[2] for values in found.values())
+        high = max(values[3] for values in found.values())
+        report.check(max(high - centre, centre - low) <= PORT_SKEW_MAX,
+                     f"{mode} {corner}: {registers:.0f} port registers of both levels from {low - centre:+.1f} to "
+                     f"{high - centre:+.1f} ps about their mean arrival {centre:.1f} ps, at most {PORT_SKEW_MAX:.0f}")
+        switch = found["switch"][1]
+        offsets = {group: found[group][1] - switch for group in groups[:-1]}
+        worst = max(offsets, key=lambda group: abs(offsets[group]))
+        report.check(abs(offsets[worst]) <= PORT_SKEW_MAX,
+                     f"{mode} {corner}: mean arrival of each lane's input and output registers "
+                     f"{min(offsets.values()):+.1f} to {max(offsets.values()):+.1f} ps from the switch registers' "
+                     f"{switch:.1f} ps (worst {worst}), at most {PORT_SKEW_MAX:.0f}")
+
+
+def bench_figures(path):
+    """The bench figures of a sign-off report or of a folder of bench logs, and whether every run passed."""
+    path = Path(path)
+    if path.is_dir():
+        logs = sorted(path.glob("run.*.log"))
+        if not logs:
+            raise InputError(f"{path}: no bench logs")
+        figures = {}
+        passed = True
+        for log in logs:
+            text = log.read_text(errors="replace")
+            passed = passed and "BENCH PASS" in text
+            for name, value in re.findall(r"^FIGURE (\w+) (-?[\d.]+)\s*$", text, re.M):
+                key = f"bench_{name}"
+                low, high = f"bench_min_{name}", f"bench_max_{name}"
+                figures[key] = float(value)
+                figures[low] = min(float(value), figures.get(low, float(value)))
+                figures[high] = max(float(value), figures.get(high, float(value)))
+        return figures, passed, str(path)
+    report = json.loads(path.read_text())
+    status = report.get("checks", {}).get("bench", {}).get("status")
+    return report.get("figures", {}), status == "pass", f"{report.get('name', path)} ({path})"
+
+
+def check_bench(arguments, report):
+    for path in arguments.bench:
+        figures, passed, label = bench_figures(path)
+        report.check(passed, f"{label}: every bench run passed")
+        throughput = figures.get("bench_min_throughput_gbps", figures.get("bench_throughput_gbps"))
+        report.check(throughput is not None and throughput >= THROUGHPUT_MIN,
+                     f"{label}: throughput {throughput if throughput is not None else 'missing'} Gb/s, "
+                     f"at least {THROUGHPUT_MIN}")
+        if "bench_latency_cycles" not in figures:
+            report.check(False, f"{label}: no latency_cycles figure")
+        latencies = {key: value for key, value in figures.items()
+                     if re.fullmatch(r"bench_(max_)?latency\w*_cycles", key)}
+        for key, value in sorted(latencies.items()):
+            report.check(value <= LATENCY_MAX, f"{label}: {key[6:]} {value:.0f} cycles, at most {LATENCY_MAX}")
+
+
+CHECKS = {
+    "utilisation": (check_utilisation, ("lane_def", "lef")),
+    "channels": (check_channels, ("top_def", "lef")),
+    "slvt": (check_slvt, ("lane_netlist", "top_netlist")),
+    "clocks": (check_clocks, ("flat",)),
+    "bench": (check_bench, ("bench",)),
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--lane-def", help="final DEF of ifec_lane")
+    parser.add_argument("--top-def", help="final DEF of ifec_top")
+    parser.add_argument("--lef", nargs="+", help="technology, cell, SRAM and lane LEF")
+    parser.add_argument("--lane-netlist", help="final netlist of ifec_lane")
+    parser.add_argument("--top-netlist", help="final netlist of ifec_top")
+    parser.add_argument("--flat", nargs="+", help="summaries of the flat run")
+    parser.add_argument("--prefix", default="flat", help="key prefix of the flat summaries")
+    parser.add_argument("--bench", nargs="+", help="sign-off reports (report.json) or folders of bench logs")
+    parser.add_argument("--only", nargs="+", choices=sorted(CHECKS), help="run these checks alone")
+    arguments = parser.parse_args()
+
+    report = Report()
+    for name in arguments.only or CHECKS:
+        check, inputs = CHECKS[name]
+        try:
+            for option in inputs:
+                given = getattr(arguments, option)
+                if not given:
+                    raise InputError(f"--{option.replace('_', '-')} not given")
+                for path in given if isinstance(given, list) else [given]:
+                    if not Path(path).exists():
+                        raise InputError(f"{path} does not exist")
+            check(arguments, report)
+        except (OSError, InputError, KeyError, IndexError, ValueError) as error:
+            report.check(False, f"{name}: cannot check: {error}")
+    print(f"{'TARGETS FAIL' if report.failures else 'TARGETS PASS'}: {report.failures} failed")
+    return 1 if report.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
