@@ -2,8 +2,10 @@
 # scripts fall back to the stock commands.
 
 # scan_en stays under case analysis in the flow's mode, and only -case_ports gives such a port a buffer tree.
+# The margins keep slews 10% inside the limits, since the sign-off's extraction read 11 pins 1% over the 320 ps
+# limit that the router's own extraction had met.
 proc lane_repair_design {} {
-    repair_design -case_ports
+    repair_design -case_ports -slew_margin 10 -cap_margin 10
 }
 
 proc lane_failing_paths {file} {
@@ -32,7 +34,8 @@ proc lane_clock_tree_options {} {
 
 # repair on extracted wires after detailed routing, with new routing and extraction in each round
 proc lane_repair_routed {} {
-    repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)]
+    repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+        -design_args {-case_ports -slew_margin 10 -cap_margin 10}
 }
 
 # Effort of placement, repair and routing. High effort took the lane's routed slack from -38 to -10 ps on the

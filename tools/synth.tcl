@@ -1,6 +1,6 @@
-set option [dict create -macro_libs {} -lefs {} -rc {} -blackbox {} -mode func -threads 1 -slvt_max 32 -leak_price 0.04 -effort medium -late_derate {} -stages {}]
+set option [dict create -macro_libs {} -lefs {} -rc {} -blackbox {} -mode func -threads 1 -slvt_max 32 -leak_price 0.04 -effort medium -late_derate {} -stages {} -keep_modules {}]
 foreach {key value} $argv {
-    if {$key ni {-top -files -sdc -netlist -reports -libs -macro_libs -lefs -rc -blackbox -mode -threads -slvt_max -leak_price -effort -late_derate -stages}} {
+    if {$key ni {-top -files -sdc -netlist -reports -libs -macro_libs -lefs -rc -blackbox -mode -threads -slvt_max -leak_price -effort -late_derate -stages -keep_modules}} {
         error "synth.tcl: unknown word $key"
     }
     dict set option $key $value
@@ -47,6 +47,9 @@ set rtl_options [list -top $top]
 foreach folder $includes { lappend rtl_options -include $folder }
 foreach module $blackbox { lappend rtl_options -blackbox $module }
 read_rtl {*}$rtl_options {*}$sources
+
+# Modules named here keep their borders, so that their logic is not merged with the logic around them.
+if {[llength $keep_modules]} { set_keep_hierarchy -ports {*}$keep_modules }
 
 # registers as written
 set_register_policy keep
