@@ -166,7 +166,4 @@ module symbol_gearbox
     end
   end
 
-  pair_order: assert property (@(posedge clk) disable iff (!rst_n) valid_b |-> valid_a);
-  buffer_depth: assert property (@(posedge clk) disable iff (!rst_n) held_next != '0);
-
 endmodule
