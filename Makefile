@@ -35,8 +35,16 @@ help:
 	@echo "make lane-abstract    LEF abstract and SS, TT and FF timing views"
 	@echo "make lane-picture     picture of the placed lane"
 	@echo "make lane-clean       remove build/ifec_lane"
-	@echo "make top-synth top-floorplan top-place top-check top-early top-picture   the same for ifec_top"
-	@echo "make ci               model tests, bench checks and the flow through placement at both levels"
+	@echo "make lane-cts lane-grt lane-route lane-final lane-gds   clock tree, routing, fill and extraction, GDS"
+	@echo "make top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds top-check top-early"
+	@echo "                      the same for ifec_top"
+	@echo "make lane-equiv top-equiv   prove the last netlist of each level equal to its RTL"
+	@echo "make lane-scan-sim top-scan-sim lane-xsim top-xsim   scan shift and four-state reset simulations"
+	@echo "make flat-timing targets   flat timing across both levels, and the targets the sign-off does not measure"
+	@echo "make handoff          GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff"
+	@echo "make signoff          rebuild both levels to GDS, run the sign-off on each and the project's own checks"
+	@echo "make ci               model tests, bench checks, the flow through routing at both levels, proofs,"
+	@echo "                      simulations and flat timing on its netlists"
 	@echo "Variables: BUILD=$(BUILD) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)"
 
 include tools/tools.mk
@@ -49,15 +57,16 @@ include flow/lane.mk
 # placed slack against signoff/pending
 .PHONY: lane-slack top-slack
 lane-slack:
-	$(PYTHON) scripts/check_slack.py --level ifec_lane --stage placed --slack $(BUILD)/ifec_lane/reports/3_2_place.slack.txt
 	$(PYTHON) scripts/check_slack.py --level ifec_lane --stage routed --slack $(BUILD)/ifec_lane/reports/6_final.slack.txt \
 	  --drc $(BUILD)/ifec_lane/reports/5_2_route.drc.txt
 
 top-slack:
-	$(PYTHON) scripts/check_slack.py --level ifec_top --stage placed --slack $(BUILD)/ifec_top/reports/3_place.slack.txt
+	$(PYTHON) scripts/check_slack.py --level ifec_top --stage routed --slack $(BUILD)/ifec_top/reports/6_final.slack.txt \
+	  --drc $(BUILD)/ifec_top/reports/5_2_route.violations.txt
 
-# continuous integration: the function checks run beside the flow
-.PHONY: ci ci-model ci-function ci-layout
+# continuous integration: the function checks run beside the flow, which goes through detailed routing at
+# both levels, then the proofs, simulations and flat timing on its last netlists
+.PHONY: ci ci-model ci-function ci-layout ci-netlists
 ci:
 	$(MAKE) ci-model
 	$(MAKE) -j2 ci-function ci-layout
@@ -70,5 +79,31 @@ ci-function:
 	$(SIGNOFF) run signoff/ifec_top.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/ci_top_function
 
 ci-layout:
-	$(MAKE) -j1 lane-place lane-check lane-slack lane-early lane-abstract
-	$(MAKE) -j1 top-place top-check top-slack top-early
+	$(MAKE) -j1 lane-final lane-gds lane-check lane-slack lane-early lane-abstract
+	$(MAKE) -j1 top-final top-gds top-check top-slack top-early
+	$(MAKE) ci-netlists
+
+ci-netlists:
+	$(MAKE) -j1 lane-equiv LANE_EQUIV_NETLIST=$(BUILD)/ifec_lane/6_final.v
+	$(MAKE) -j1 top-equiv TOP_EQUIV_NETLIST=$(BUILD)/ifec_top/6_final.v
+	$(MAKE) -j1 lane-scan-sim top-scan-sim LANE_SCAN_DB=$(BUILD)/ifec_lane/6_final.odb TOP_SCAN_DB=$(BUILD)/ifec_top/6_final.odb
+	$(MAKE) -j1 lane-xsim top-xsim lane-xsim-netlist top-xsim-netlist \
+	  LANE_SCAN_DB=$(BUILD)/ifec_lane/6_final.odb TOP_SCAN_DB=$(BUILD)/ifec_top/6_final.odb
+	$(MAKE) -j1 flat-timing
+
+# hand-off views of both levels, gathered in one folder
+HANDOFF = $(BUILD)/handoff
+.PHONY: handoff
+handoff: lane-gds lane-abstract top-gds
+	@mkdir -p $(HANDOFF)/ifec_lane $(HANDOFF)/ifec_top
+	cp $(LANE)/6_final.gds $(LANE)/6_final.v $(LANE)/6_final.spef $(LANE_VIEWS) $(LANE_SDC) $(HANDOFF)/ifec_lane/
+	cp $(TOP)/6_final.gds $(TOP)/6_final.v $(TOP)/6_final.slow.spef $(TOP_SDC) $(HANDOFF)/ifec_top/
+	@ls -l $(HANDOFF)/ifec_lane $(HANDOFF)/ifec_top
+
+# sign-off: every level rebuilt to GDS and its views, the whole command on the lane and then on the top,
+# and the project's own scripts
+.PHONY: signoff
+signoff: ci-layout
+	$(SIGNOFF) run signoff/ifec_lane.toml -j 4
+	$(SIGNOFF) run signoff/ifec_top.toml -j 4
+	$(MAKE) targets

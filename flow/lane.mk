@@ -43,9 +43,13 @@ $(LANE)/1_synth.v: $(LANE_FILES) $(LANE_SOURCES) $(LANE_SDC) $(SYNTH_SCRIPT) flo
 	@echo "1_synth: $(LANE_LOGS)/1_synth.log"
 	@$(SYNTH_RUN) -top ifec_lane -files $(LANE_FILES) -sdc $(LANE_SDC) -netlist $@ -reports $(LANE)/reports/synth \
 	  -libs "$(LIBS_SS)" -macro_libs $(SRAM_LIB) -lefs "$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)" -rc $(RC_TCL) \
-	  -slvt_max $(LANE_SLVT_MAX) -effort $(LANE_SYNTH_EFFORT) -late_derate $(LANE_SYNTH_DERATE) > $(LANE_LOGS)/1_synth.log 2>&1 \
+	  -slvt_max $(LANE_SLVT_MAX) -effort $(LANE_SYNTH_EFFORT) -late_derate $(LANE_SYNTH_DERATE) \
+	  -stages $(LANE)/stages > $(LANE_LOGS)/1_synth.log 2>&1 \
 	  || { tail -n 30 $(LANE_LOGS)/1_synth.log; exit 1; }
 	@cat $(LANE)/reports/synth/threshold.txt
+
+# Synthesis also writes its inner stages, which guide the equivalence proof of the routed netlist.
+LANE_EQUIV_HINTS = $(LANE)/stages
 
 # floorplan, scan flops and grid
 $(LANE)/2_1_floorplan.odb: $(LANE)/1_synth.v $(LANE_SCRIPTS)/floorplan.tcl $(LANE_SCRIPTS)/load.tcl $(LANE_SCRIPTS)/stripes.tcl
