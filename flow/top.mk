@@ -40,7 +40,9 @@ top-final: $(TOP)/6_final.odb
 top-gds: $(TOP)/6_final.gds
 
 # synthesis
-# The lane's sources give its ports, and it stays a box timed by its slow view.
+# The lane's sources give its ports, and it stays a box timed by its slow view. The reset synchroniser keeps its
+# border, so that its test bypass stays a plain multiplexer that the crossing check can follow: merged with the
+# logic behind it, it left core_rst_n reaching 1,799 registers in the check's eyes.
 $(TOP)/sources.f: $(TOP_FILES)
 	@mkdir -p $(TOP)
 	cat $(TOP_FILES) > $@
@@ -48,7 +50,7 @@ $(TOP)/sources.f: $(TOP_FILES)
 $(TOP)/1_synth.v: $(TOP)/sources.f $(TOP_SOURCES) $(TOP_SDC) $(SYNTH_SCRIPT) $(LANE_LIB_SS) $(LANE_LEF)
 	@mkdir -p $(TOP_LOGS) $(TOP)/reports/synth
 	@echo "1_synth: $(TOP_LOGS)/1_synth.log"
-	@$(SYNTH_RUN) -top ifec_top -files $(TOP)/sources.f -blackbox ifec_lane -sdc $(TOP_SDC) -netlist $@ \
+	@$(SYNTH_RUN) -top ifec_top -files $(TOP)/sources.f -blackbox ifec_lane -keep_modules reset_sync -sdc $(TOP_SDC) -netlist $@ \
 	  -reports $(TOP)/reports/synth -libs "$(LIBS_SS)" -macro_libs $(LANE_LIB_SS) \
 	  -lefs "$(TECH_LEF) $(CELL_LEFS) $(LANE_LEF)" -rc $(RC_TCL) \
 	  -slvt_max $(TOP_SLVT_MAX) > $(TOP_LOGS)/1_synth.log 2>&1 \

@@ -1,4 +1,4 @@
-include = "signoff/ifec_top.limits.toml"
+include = ["signoff/ifec_top.limits.toml", "signoff/ifec_top.bumps.toml"]
 design = "designs/ifec_top.json"
 
 # where the hardened lane's views and GDS stand; -D lane=FOLDER names another build of it
@@ -31,142 +31,9 @@ lef = "$lane/abstract/ifec_lane.lef"
 lib = { slow = "$lane/abstract/ifec_lane_SS.lib", typical = "$lane/abstract/ifec_lane_TT.lib", fast = "$lane/abstract/ifec_lane_FF.lib" }
 gds = "$lane/6_final.gds"
 
-# flip-chip bumps on a 40 um grid for each rail, on the M9 straps: VDD at x = 10 + 40k, y = 22 + 40j and VSS
-# at x = 30 + 40k, y = 42 + 40j, so the two rails' bumps stand staggered 20 um apart in x and y; each bump
-# feeds its strap at five points across a 16 um pad
-[power]
-sources.VDD = [
-    ["M9", 10.0, 14.0], ["M9", 10.0, 18.0], ["M9", 10.0, 22.0], ["M9", 10.0, 26.0], ["M9", 10.0, 30.0],
-    ["M9", 10.0, 54.0], ["M9", 10.0, 58.0], ["M9", 10.0, 62.0], ["M9", 10.0, 66.0], ["M9", 10.0, 70.0],
-    ["M9", 10.0, 94.0], ["M9", 10.0, 98.0], ["M9", 10.0, 102.0], ["M9", 10.0, 106.0], ["M9", 10.0, 110.0],
-    ["M9", 10.0, 134.0], ["M9", 10.0, 138.0], ["M9", 10.0, 142.0], ["M9", 10.0, 146.0], ["M9", 10.0, 150.0],
-    ["M9", 10.0, 174.0], ["M9", 10.0, 178.0], ["M9", 10.0, 182.0], ["M9", 10.0, 186.0], ["M9", 10.0, 190.0],
-    ["M9", 10.0, 214.0], ["M9", 10.0, 218.0], ["M9", 10.0, 222.0], ["M9", 10.0, 226.0], ["M9", 10.0, 230.0],
-    ["M9", 10.0, 254.0], ["M9", 10.0, 258.0], ["M9", 10.0, 262.0], ["M9", 10.0, 266.0], ["M9", 10.0, 270.0],
-    ["M9", 10.0, 294.0], ["M9", 10.0, 298.0], ["M9", 10.0, 302.0], ["M9", 10.0, 306.0], ["M9", 10.0, 310.0],
-    ["M9", 50.0, 14.0], ["M9", 50.0, 18.0], ["M9", 50.0, 22.0], ["M9", 50.0, 26.0], ["M9", 50.0, 30.0],
-    ["M9", 50.0, 54.0], ["M9", 50.0, 58.0], ["M9", 50.0, 62.0], ["M9", 50.0, 66.0], ["M9", 50.0, 70.0],
-    ["M9", 50.0, 94.0], ["M9", 50.0, 98.0], ["M9", 50.0, 102.0], ["M9", 50.0, 106.0], ["M9", 50.0, 110.0],
-    ["M9", 50.0, 134.0], ["M9", 50.0, 138.0], ["M9", 50.0, 142.0], ["M9", 50.0, 146.0], ["M9", 50.0, 150.0],
-    ["M9", 50.0, 174.0], ["M9", 50.0, 178.0], ["M9", 50.0, 182.0], ["M9", 50.0, 186.0], ["M9", 50.0, 190.0],
-    ["M9", 50.0, 214.0], ["M9", 50.0, 218.0], ["M9", 50.0, 222.0], ["M9", 50.0, 226.0], ["M9", 50.0, 230.0],
-    ["M9", 50.0, 254.0], ["M9", 50.0, 258.0], ["M9", 50.0, 262.0], ["M9", 50.0, 266.0], ["M9", 50.0, 270.0],
-    ["M9", 50.0, 294.0], ["M9", 50.0, 298.0], ["M9", 50.0, 302.0], ["M9", 50.0, 306.0], ["M9", 50.0, 310.0],
-    ["M9", 90.0, 14.0], ["M9", 90.0, 18.0], ["M9", 90.0, 22.0], ["M9", 90.0, 26.0], ["M9", 90.0, 30.0],
-    ["M9", 90.0, 54.0], ["M9", 90.0, 58.0], ["M9", 90.0, 62.0], ["M9", 90.0, 66.0], ["M9", 90.0, 70.0],
-    ["M9", 90.0, 94.0], ["M9", 90.0, 98.0], ["M9", 90.0, 102.0], ["M9", 90.0, 106.0], ["M9", 90.0, 110.0],
-    ["M9", 90.0, 134.0], ["M9", 90.0, 138.0], ["M9", 90.0, 142.0], ["M9", 90.0, 146.0], ["M9", 90.0, 150.0],
-    ["M9", 90.0, 174.0], ["M9", 90.0, 178.0], ["M9", 90.0, 182.0], ["M9", 90.0, 186.0], ["M9", 90.0, 190.0],
-    ["M9", 90.0, 214.0], ["M9", 90.0, 218.0], ["M9", 90.0, 222.0], ["M9", 90.0, 226.0], ["M9", 90.0, 230.0],
-    ["M9", 90.0, 254.0], ["M9", 90.0, 258.0], ["M9", 90.0, 262.0], ["M9", 90.0, 266.0], ["M9", 90.0, 270.0],
-    ["M9", 90.0, 294.0], ["M9", 90.0, 298.0], ["M9", 90.0, 302.0], ["M9", 90.0, 306.0], ["M9", 90.0, 310.0],
-    ["M9", 130.0, 14.0], ["M9", 130.0, 18.0], ["M9", 130.0, 22.0], ["M9", 130.0, 26.0], ["M9", 130.0, 30.0],
-    ["M9", 130.0, 54.0], ["M9", 130.0, 58.0], ["M9", 130.0, 62.0], ["M9", 130.0, 66.0], ["M9", 130.0, 70.0],
-    ["M9", 130.0, 94.0], ["M9", 130.0, 98.0], ["M9", 130.0, 102.0], ["M9", 130.0, 106.0], ["M9", 130.0, 110.0],
-    ["M9", 130.0, 134.0], ["M9", 130.0, 138.0], ["M9", 130.0, 142.0], ["M9", 130.0, 146.0], ["M9", 130.0, 150.0],
-    ["M9", 130.0, 174.0], ["M9", 130.0, 178.0], ["M9", 130.0, 182.0], ["M9", 130.0, 186.0], ["M9", 130.0, 190.0],
-    ["M9", 130.0, 214.0], ["M9", 130.0, 218.0], ["M9", 130.0, 222.0], ["M9", 130.0, 226.0], ["M9", 130.0, 230.0],
-    ["M9", 130.0, 254.0], ["M9", 130.0, 258.0], ["M9", 130.0, 262.0], ["M9", 130.0, 266.0], ["M9", 130.0, 270.0],
-    ["M9", 130.0, 294.0], ["M9", 130.0, 298.0], ["M9", 130.0, 302.0], ["M9", 130.0, 306.0], ["M9", 130.0, 310.0],
-    ["M9", 170.0, 14.0], ["M9", 170.0, 18.0], ["M9", 170.0, 22.0], ["M9", 170.0, 26.0], ["M9", 170.0, 30.0],
-    ["M9", 170.0, 54.0], ["M9", 170.0, 58.0], ["M9", 170.0, 62.0], ["M9", 170.0, 66.0], ["M9", 170.0, 70.0],
-    ["M9", 170.0, 94.0], ["M9", 170.0, 98.0], ["M9", 170.0, 102.0], ["M9", 170.0, 106.0], ["M9", 170.0, 110.0],
-    ["M9", 170.0, 134.0], ["M9", 170.0, 138.0], ["M9", 170.0, 142.0], ["M9", 170.0, 146.0], ["M9", 170.0, 150.0],
-    ["M9", 170.0, 174.0], ["M9", 170.0, 178.0], ["M9", 170.0, 182.0], ["M9", 170.0, 186.0], ["M9", 170.0, 190.0],
-    ["M9", 170.0, 214.0], ["M9", 170.0, 218.0], ["M9", 170.0, 222.0], ["M9", 170.0, 226.0], ["M9", 170.0, 230.0],
-    ["M9", 170.0, 254.0], ["M9", 170.0, 258.0], ["M9", 170.0, 262.0], ["M9", 170.0, 266.0], ["M9", 170.0, 270.0],
-    ["M9", 170.0, 294.0], ["M9", 170.0, 298.0], ["M9", 170.0, 302.0], ["M9", 170.0, 306.0], ["M9", 170.0, 310.0],
-    ["M9", 210.0, 14.0], ["M9", 210.0, 18.0], ["M9", 210.0, 22.0], ["M9", 210.0, 26.0], ["M9", 210.0, 30.0],
-    ["M9", 210.0, 54.0], ["M9", 210.0, 58.0], ["M9", 210.0, 62.0], ["M9", 210.0, 66.0], ["M9", 210.0, 70.0],
-    ["M9", 210.0, 94.0], ["M9", 210.0, 98.0], ["M9", 210.0, 102.0], ["M9", 210.0, 106.0], ["M9", 210.0, 110.0],
-    ["M9", 210.0, 134.0], ["M9", 210.0, 138.0], ["M9", 210.0, 142.0], ["M9", 210.0, 146.0], ["M9", 210.0, 150.0],
-    ["M9", 210.0, 174.0], ["M9", 210.0, 178.0], ["M9", 210.0, 182.0], ["M9", 210.0, 186.0], ["M9", 210.0, 190.0],
-    ["M9", 210.0, 214.0], ["M9", 210.0, 218.0], ["M9", 210.0, 222.0], ["M9", 210.0, 226.0], ["M9", 210.0, 230.0],
-    ["M9", 210.0, 254.0], ["M9", 210.0, 258.0], ["M9", 210.0, 262.0], ["M9", 210.0, 266.0], ["M9", 210.0, 270.0],
-    ["M9", 210.0, 294.0], ["M9", 210.0, 298.0], ["M9", 210.0, 302.0], ["M9", 210.0, 306.0], ["M9", 210.0, 310.0],
-    ["M9", 250.0, 14.0], ["M9", 250.0, 18.0], ["M9", 250.0, 22.0], ["M9", 250.0, 26.0], ["M9", 250.0, 30.0],
-    ["M9", 250.0, 54.0], ["M9", 250.0, 58.0], ["M9", 250.0, 62.0], ["M9", 250.0, 66.0], ["M9", 250.0, 70.0],
-    ["M9", 250.0, 94.0], ["M9", 250.0, 98.0], ["M9", 250.0, 102.0], ["M9", 250.0, 106.0], ["M9", 250.0, 110.0],
-    ["M9", 250.0, 134.0], ["M9", 250.0, 138.0], ["M9", 250.0, 142.0], ["M9", 250.0, 146.0], ["M9", 250.0, 150.0],
-    ["M9", 250.0, 174.0], ["M9", 250.0, 178.0], ["M9", 250.0, 182.0], ["M9", 250.0, 186.0], ["M9", 250.0, 190.0],
-    ["M9", 250.0, 214.0], ["M9", 250.0, 218.0], ["M9", 250.0, 222.0], ["M9", 250.0, 226.0], ["M9", 250.0, 230.0],
-    ["M9", 250.0, 254.0], ["M9", 250.0, 258.0], ["M9", 250.0, 262.0], ["M9", 250.0, 266.0], ["M9", 250.0, 270.0],
-    ["M9", 250.0, 294.0], ["M9", 250.0, 298.0], ["M9", 250.0, 302.0], ["M9", 250.0, 306.0], ["M9", 250.0, 310.0],
-    ["M9", 290.0, 14.0], ["M9", 290.0, 18.0], ["M9", 290.0, 22.0], ["M9", 290.0, 26.0], ["M9", 290.0, 30.0],
-    ["M9", 290.0, 54.0], ["M9", 290.0, 58.0], ["M9", 290.0, 62.0], ["M9", 290.0, 66.0], ["M9", 290.0, 70.0],
-    ["M9", 290.0, 94.0], ["M9", 290.0, 98.0], ["M9", 290.0, 102.0], ["M9", 290.0, 106.0], ["M9", 290.0, 110.0],
-    ["M9", 290.0, 134.0], ["M9", 290.0, 138.0], ["M9", 290.0, 142.0], ["M9", 290.0, 146.0], ["M9", 290.0, 150.0],
-    ["M9", 290.0, 174.0], ["M9", 290.0, 178.0], ["M9", 290.0, 182.0], ["M9", 290.0, 186.0], ["M9", 290.0, 190.0],
-    ["M9", 290.0, 214.0], ["M9", 290.0, 218.0], ["M9", 290.0, 222.0], ["M9", 290.0, 226.0], ["M9", 290.0, 230.0],
-    ["M9", 290.0, 254.0], ["M9", 290.0, 258.0], ["M9", 290.0, 262.0], ["M9", 290.0, 266.0], ["M9", 290.0, 270.0],
-    ["M9", 290.0, 294.0], ["M9", 290.0, 298.0], ["M9", 290.0, 302.0], ["M9", 290.0, 306.0], ["M9", 290.0, 310.0]
-]
-sources.VSS = [
-    ["M9", 30.0, 34.0], ["M9", 30.0, 38.0], ["M9", 30.0, 42.0], ["M9", 30.0, 46.0], ["M9", 30.0, 50.0],
-    ["M9", 30.0, 74.0], ["M9", 30.0, 78.0], ["M9", 30.0, 82.0], ["M9", 30.0, 86.0], ["M9", 30.0, 90.0],
-    ["M9", 30.0, 114.0], ["M9", 30.0, 118.0], ["M9", 30.0, 122.0], ["M9", 30.0, 126.0], ["M9", 30.0, 130.0],
-    ["M9", 30.0, 154.0], ["M9", 30.0, 158.0], ["M9", 30.0, 162.0], ["M9", 30.0, 166.0], ["M9", 30.0, 170.0],
-    ["M9", 30.0, 194.0], ["M9", 30.0, 198.0], ["M9", 30.0, 202.0], ["M9", 30.0, 206.0], ["M9", 30.0, 210.0],
-    ["M9", 30.0, 234.0], ["M9", 30.0, 238.0], ["M9", 30.0, 242.0], ["M9", 30.0, 246.0], ["M9", 30.0, 250.0],
-    ["M9", 30.0, 274.0], ["M9", 30.0, 278.0], ["M9", 30.0, 282.0], ["M9", 30.0, 286.0], ["M9", 30.0, 290.0],
-    ["M9", 30.0, 314.0], ["M9", 30.0, 318.0], ["M9", 30.0, 322.0], ["M9", 30.0, 326.0], ["M9", 30.0, 330.0],
-    ["M9", 70.0, 34.0], ["M9", 70.0, 38.0], ["M9", 70.0, 42.0], ["M9", 70.0, 46.0], ["M9", 70.0, 50.0],
-    ["M9", 70.0, 74.0], ["M9", 70.0, 78.0], ["M9", 70.0, 82.0], ["M9", 70.0, 86.0], ["M9", 70.0, 90.0],
-    ["M9", 70.0, 114.0], ["M9", 70.0, 118.0], ["M9", 70.0, 122.0], ["M9", 70.0, 126.0], ["M9", 70.0, 130.0],
-    ["M9", 70.0, 154.0], ["M9", 70.0, 158.0], ["M9", 70.0, 162.0], ["M9", 70.0, 166.0], ["M9", 70.0, 170.0],
-    ["M9", 70.0, 194.0], ["M9", 70.0, 198.0], ["M9", 70.0, 202.0], ["M9", 70.0, 206.0], ["M9", 70.0, 210.0],
-    ["M9", 70.0, 234.0], ["M9", 70.0, 238.0], ["M9", 70.0, 242.0], ["M9", 70.0, 246.0], ["M9", 70.0, 250.0],
-    ["M9", 70.0, 274.0], ["M9", 70.0, 278.0], ["M9", 70.0, 282.0], ["M9", 70.0, 286.0], ["M9", 70.0, 290.0],
-    ["M9", 70.0, 314.0], ["M9", 70.0, 318.0], ["M9", 70.0, 322.0], ["M9", 70.0, 326.0], ["M9", 70.0, 330.0],
-    ["M9", 110.0, 34.0], ["M9", 110.0, 38.0], ["M9", 110.0, 42.0], ["M9", 110.0, 46.0], ["M9", 110.0, 50.0],
-    ["M9", 110.0, 74.0], ["M9", 110.0, 78.0], ["M9", 110.0, 82.0], ["M9", 110.0, 86.0], ["M9", 110.0, 90.0],
-    ["M9", 110.0, 114.0], ["M9", 110.0, 118.0], ["M9", 110.0, 122.0], ["M9", 110.0, 126.0], ["M9", 110.0, 130.0],
-    ["M9", 110.0, 154.0], ["M9", 110.0, 158.0], ["M9", 110.0, 162.0], ["M9", 110.0, 166.0], ["M9", 110.0, 170.0],
-    ["M9", 110.0, 194.0], ["M9", 110.0, 198.0], ["M9", 110.0, 202.0], ["M9", 110.0, 206.0], ["M9", 110.0, 210.0],
-    ["M9", 110.0, 234.0], ["M9", 110.0, 238.0], ["M9", 110.0, 242.0], ["M9", 110.0, 246.0], ["M9", 110.0, 250.0],
-    ["M9", 110.0, 274.0], ["M9", 110.0, 278.0], ["M9", 110.0, 282.0], ["M9", 110.0, 286.0], ["M9", 110.0, 290.0],
-    ["M9", 110.0, 314.0], ["M9", 110.0, 318.0], ["M9", 110.0, 322.0], ["M9", 110.0, 326.0], ["M9", 110.0, 330.0],
-    ["M9", 150.0, 34.0], ["M9", 150.0, 38.0], ["M9", 150.0, 42.0], ["M9", 150.0, 46.0], ["M9", 150.0, 50.0],
-    ["M9", 150.0, 74.0], ["M9", 150.0, 78.0], ["M9", 150.0, 82.0], ["M9", 150.0, 86.0], ["M9", 150.0, 90.0],
-    ["M9", 150.0, 114.0], ["M9", 150.0, 118.0], ["M9", 150.0, 122.0], ["M9", 150.0, 126.0], ["M9", 150.0, 130.0],
-    ["M9", 150.0, 154.0], ["M9", 150.0, 158.0], ["M9", 150.0, 162.0], ["M9", 150.0, 166.0], ["M9", 150.0, 170.0],
-    ["M9", 150.0, 194.0], ["M9", 150.0, 198.0], ["M9", 150.0, 202.0], ["M9", 150.0, 206.0], ["M9", 150.0, 210.0],
-    ["M9", 150.0, 234.0], ["M9", 150.0, 238.0], ["M9", 150.0, 242.0], ["M9", 150.0, 246.0], ["M9", 150.0, 250.0],
-    ["M9", 150.0, 274.0], ["M9", 150.0, 278.0], ["M9", 150.0, 282.0], ["M9", 150.0, 286.0], ["M9", 150.0, 290.0],
-    ["M9", 150.0, 314.0], ["M9", 150.0, 318.0], ["M9", 150.0, 322.0], ["M9", 150.0, 326.0], ["M9", 150.0, 330.0],
-    ["M9", 190.0, 34.0], ["M9", 190.0, 38.0], ["M9", 190.0, 42.0], ["M9", 190.0, 46.0], ["M9", 190.0, 50.0],
-    ["M9", 190.0, 74.0], ["M9", 190.0, 78.0], ["M9", 190.0, 82.0], ["M9", 190.0, 86.0], ["M9", 190.0, 90.0],
-    ["M9", 190.0, 114.0], ["M9", 190.0, 118.0], ["M9", 190.0, 122.0], ["M9", 190.0, 126.0], ["M9", 190.0, 130.0],
-    ["M9", 190.0, 154.0], ["M9", 190.0, 158.0], ["M9", 190.0, 162.0], ["M9", 190.0, 166.0], ["M9", 190.0, 170.0],
-    ["M9", 190.0, 194.0], ["M9", 190.0, 198.0], ["M9", 190.0, 202.0], ["M9", 190.0, 206.0], ["M9", 190.0, 210.0],
-    ["M9", 190.0, 234.0], ["M9", 190.0, 238.0], ["M9", 190.0, 242.0], ["M9", 190.0, 246.0], ["M9", 190.0, 250.0],
-    ["M9", 190.0, 274.0], ["M9", 190.0, 278.0], ["M9", 190.0, 282.0], ["M9", 190.0, 286.0], ["M9", 190.0, 290.0],
-    ["M9", 190.0, 314.0], ["M9", 190.0, 318.0], ["M9", 190.0, 322.0], ["M9", 190.0, 326.0], ["M9", 190.0, 330.0],
-    ["M9", 230.0, 34.0], ["M9", 230.0, 38.0], ["M9", 230.0, 42.0], ["M9", 230.0, 46.0], ["M9", 230.0, 50.0],
-    ["M9", 230.0, 74.0], ["M9", 230.0, 78.0], ["M9", 230.0, 82.0], ["M9", 230.0, 86.0], ["M9", 230.0, 90.0],
-    ["M9", 230.0, 114.0], ["M9", 230.0, 118.0], ["M9", 230.0, 122.0], ["M9", 230.0, 126.0], ["M9", 230.0, 130.0],
-    ["M9", 230.0, 154.0], ["M9", 230.0, 158.0], ["M9", 230.0, 162.0], ["M9", 230.0, 166.0], ["M9", 230.0, 170.0],
-    ["M9", 230.0, 194.0], ["M9", 230.0, 198.0], ["M9", 230.0, 202.0], ["M9", 230.0, 206.0], ["M9", 230.0, 210.0],
-    ["M9", 230.0, 234.0], ["M9", 230.0, 238.0], ["M9", 230.0, 242.0], ["M9", 230.0, 246.0], ["M9", 230.0, 250.0],
-    ["M9", 230.0, 274.0], ["M9", 230.0, 278.0], ["M9", 230.0, 282.0], ["M9", 230.0, 286.0], ["M9", 230.0, 290.0],
-    ["M9", 230.0, 314.0], ["M9", 230.0, 318.0], ["M9", 230.0, 322.0], ["M9", 230.0, 326.0], ["M9", 230.0, 330.0],
-    ["M9", 270.0, 34.0], ["M9", 270.0, 38.0], ["M9", 270.0, 42.0], ["M9", 270.0, 46.0], ["M9", 270.0, 50.0],
-    ["M9", 270.0, 74.0], ["M9", 270.0, 78.0], ["M9", 270.0, 82.0], ["M9", 270.0, 86.0], ["M9", 270.0, 90.0],
-    ["M9", 270.0, 114.0], ["M9", 270.0, 118.0], ["M9", 270.0, 122.0], ["M9", 270.0, 126.0], ["M9", 270.0, 130.0],
-    ["M9", 270.0, 154.0], ["M9", 270.0, 158.0], ["M9", 270.0, 162.0], ["M9", 270.0, 166.0], ["M9", 270.0, 170.0],
-    ["M9", 270.0, 194.0], ["M9", 270.0, 198.0], ["M9", 270.0, 202.0], ["M9", 270.0, 206.0], ["M9", 270.0, 210.0],
-    ["M9", 270.0, 234.0], ["M9", 270.0, 238.0], ["M9", 270.0, 242.0], ["M9", 270.0, 246.0], ["M9", 270.0, 250.0],
-    ["M9", 270.0, 274.0], ["M9", 270.0, 278.0], ["M9", 270.0, 282.0], ["M9", 270.0, 286.0], ["M9", 270.0, 290.0],
-    ["M9", 270.0, 314.0], ["M9", 270.0, 318.0], ["M9", 270.0, 322.0], ["M9", 270.0, 326.0], ["M9", 270.0, 330.0],
-    ["M9", 310.0, 34.0], ["M9", 310.0, 38.0], ["M9", 310.0, 42.0], ["M9", 310.0, 46.0], ["M9", 310.0, 50.0],
-    ["M9", 310.0, 74.0], ["M9", 310.0, 78.0], ["M9", 310.0, 82.0], ["M9", 310.0, 86.0], ["M9", 310.0, 90.0],
-    ["M9", 310.0, 114.0], ["M9", 310.0, 118.0], ["M9", 310.0, 122.0], ["M9", 310.0, 126.0], ["M9", 310.0, 130.0],
-    ["M9", 310.0, 154.0], ["M9", 310.0, 158.0], ["M9", 310.0, 162.0], ["M9", 310.0, 166.0], ["M9", 310.0, 170.0],
-    ["M9", 310.0, 194.0], ["M9", 310.0, 198.0], ["M9", 310.0, 202.0], ["M9", 310.0, 206.0], ["M9", 310.0, 210.0],
-    ["M9", 310.0, 234.0], ["M9", 310.0, 238.0], ["M9", 310.0, 242.0], ["M9", 310.0, 246.0], ["M9", 310.0, 250.0],
-    ["M9", 310.0, 274.0], ["M9", 310.0, 278.0], ["M9", 310.0, 282.0], ["M9", 310.0, 286.0], ["M9", 310.0, 290.0],
-    ["M9", 310.0, 314.0], ["M9", 310.0, 318.0], ["M9", 310.0, 322.0], ["M9", 310.0, 326.0], ["M9", 310.0, 330.0]
-]
+# The supply sources at the flip-chip bumps stand in signoff/ifec_top.bumps.toml, which
+# scripts/bump_sources.py writes: each rail's bumps on a 40 um grid (VDD at x = 10 + 40k, y = 22 + 40j and
+# VSS at x = 30 + 40k, y = 42 + 40j), with three points on each of the five M9 straps under a bump's 16 um pad.
 
 # scan budgets are the project's own, since the specification names no scan port
 [[timing.port]]
@@ -192,3 +59,50 @@ name = ["hresetn", "hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hburst*", "
 modes = ["shift"]
 input_ns = [0.0, 1.1]
 output_ns = [0.0, 1.1]
+
+# reach of the benches
+[[coverage.exclude]]
+module = "fec_counters"
+text = ["else if (saturate)"]
+reason = "a counter saturates only after 2^48 - 1 events, at least 2 x 10^13 core cycles at the highest rate of 14 corrected bits a cycle; no register presets a counter and a bench may not reach inside the design"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's flops are swapped for scan flops after the floorplan and its two chains stitched by location after a first placement; the lanes' chains pass through"
+
+# bus inputs that the register slave does not need
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot", "htrans[0]", "hwdata[8]", "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "every register is 8 bits wide or less and only single transfers are decoded, so the burst kind, the protection bits, the SEQ/NONSEQ difference and the upper write data carry nothing that the slave uses; the interface document says how each is treated"
+
+# clock crossings, each through the command handshake or a two-flop synchroniser
+[[crossing]]
+scheme = "synchroniser"
+from = ["configured", "u_command.acknowledge", "u_command.request"]
+reason = "the configured flag into the status register, and the handshake's request and acknowledge, each through sync_2ff"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_reset_state"]
+reason = "the core reset state into the status register through sync_2ff, which tells the bus side to send the configuration again"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_command.data"]
+to = ["lane_map", "score_limit", "u_counters*.gen_counter[*].count", "u_counters*.gen_counter[*].u_gate.u_icg.ENA", "u_counters*.u_copy_gate.u_icg.ENA"]
+reason = "the command word is held from the request until the acknowledge returns, and the core takes it only on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_command.reply", "u_counters*.copy"]
+to = ["u_register_bank.response_error", "u_register_bank.u_holding_gate.u_icg.ENA", "u_register_bank.holding"]
+reason = "the reply and the counters' snapshot copy are held from the acknowledge until the next request, and the bus side reads them only once the synchronised acknowledge has returned"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "core_rst_n is asynchronous and enters only the core reset synchroniser; its test bypass is held off in func"

@@ -5,7 +5,7 @@ set db [ord::get_db]
 
 # The reset synchroniser's two flops stay plain: with test_mode high the reset comes from the pin past them, so
 # in test they drive nothing that a chain could observe.
-set plain_flops {u_core_reset_sync.*}
+set plain_flops {u_core_reset_sync[./]*}
 
 set scan_en [[$block findBTerm scan_en] getNet]
 if {$scan_en eq "NULL"} {
