@@ -286,13 +286,18 @@ def check_pins(design, sram_boxes, report):
                  f"{len(touching)} signal pins on a supply strap of {len(design['straps'])}"
                  + (f", such as {touching[0]}" if touching else ""))
 
-    soft = sorted((bit(name), pin["place"][1]) for name, pin in pins.items()
+    # Two neighbouring bits may share a height on M4 and M6, which keeps their order; a bit south of the one
+    # before it does not.
+    def in_order(first, second):
+        return first[1] < second[1] or (first[1] == second[1] and first[2] != second[2])
+
+    soft = sorted((bit(name), pin["place"][1], pin["layer"]) for name, pin in pins.items()
                   if port_base(name) == "soft_data" and pin["place"])
-    rising = all(a[1] < b[1] for a, b in zip(soft, soft[1:]))
+    rising = all(in_order(a, b) for a, b in zip(soft, soft[1:]))
     report.check(len(soft) == 640 and rising, f"{len(soft)} soft_data pins in bit order from south to north")
-    symbols = sorted((bit(name), pin["place"][1]) for name, pin in pins.items()
+    symbols = sorted((bit(name), pin["place"][1], pin["layer"]) for name, pin in pins.items()
                      if port_base(name) == "sym_data" and pin["place"])
-    rising = all(a[1] < b[1] for a, b in zip(symbols, symbols[1:]))
+    rising = all(in_order(a, b) for a, b in zip(symbols, symbols[1:]))
     report.check(len(symbols) == 160 and rising, f"{len(symbols)} sym_data pins in bit order from south to north")
     lowest = min((box[1] for box in sram_boxes.values()), default=die[3])
     beside = [name for name, pin in pins.items() if port_base(name) in EAST_PORTS and pin["place"]
