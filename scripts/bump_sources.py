@@ -7,7 +7,7 @@ import argparse
 PITCH = 40.0
 COLUMNS = {"VDD": 10.0, "VSS": 30.0}
 ROWS = {"VDD": 22.0, "VSS": 42.0}
-STRAP_SHIFTS = (-6.0, -3.0, 0.0, 3.0, 6.0)
+STRAP_SHIFTS = (-6.0, 0.0, 6.0)
 PAD_POINTS = (-5.0, 0.0, 5.0)
 
 

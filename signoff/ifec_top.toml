@@ -33,7 +33,7 @@ gds = "$lane/6_final.gds"
 
 # The supply sources at the flip-chip bumps stand in signoff/ifec_top.bumps.toml, which
 # scripts/bump_sources.py writes: each rail's bumps on a 40 um grid (VDD at x = 10 + 40k, y = 22 + 40j and
-# VSS at x = 30 + 40k, y = 42 + 40j), with three points on each of the five M9 straps under a bump's 16 um pad.
+# VSS at x = 30 + 40k, y = 42 + 40j), with three points on each of the three M9 straps under a bump's 16 um pad.
 
 # scan budgets are the project's own, since the specification names no scan port
 [[timing.port]]

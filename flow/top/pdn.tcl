@@ -36,12 +36,13 @@ add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {$m7_step - $
 # M8 and M9 carry only the supplies, but no strap may be wider than 2 um, and M9 has 0.4 ohm a square.
 # Single 1.6 um straps under each bump dropped 9 to 11% of the supply, so M8 is covered by pairs of 1.8 um
 # straps every 5.6 um, and each bump column on M9 (VDD at x = 10 + 40k, VSS 20 um east of it) is a group of
-# five 1.8 um straps 3 um apart that the bump's 16 um pad spans. Straps under 1.805 um need no second cut.
+# three 1.8 um straps 6 um apart that the bump's 16 um pad spans. Straps under 1.805 um need no second cut.
+# The grid builder takes these offsets as centre lines, and it dropped every other strap of groups 3 um apart.
 add_pdn_stripe -grid top -layer M8 -width 1.8 -spacing 1.0 -pitch 5.6 -offset 1.0 -extend_to_boundary
 foreach net {VDD VSS} column {10.0 30.0} {
-    foreach shift {-6.0 -3.0 0.0 3.0 6.0} {
+    foreach shift {-6.0 0.0 6.0} {
         add_pdn_stripe -grid top -layer M9 -nets $net -width 1.8 -pitch 40 \
-            -offset [expr {$column + $shift - 0.9}] -extend_to_boundary
+            -offset [expr {$column + $shift}] -extend_to_boundary
     }
 }
 
