@@ -342,7 +342,7 @@ foreach inst [$block getInsts] {
         lappend plain_flops [$inst getName]
     }
 }
-check [expr {[llength $plain_flops] == 2 && [llength [lsearch -all -inline -glob $plain_flops u_core_reset_sync[./]*]] == 2}] \
+check [expr {[llength $plain_flops] == 2 && [llength [lsearch -all -inline -glob $plain_flops {u_core_reset_sync[./]*}]] == 2}] \
     "plain flops: [llength $plain_flops], the reset synchroniser's two wanted ([lrange $plain_flops 0 3])"
 set chained 0
 foreach chain {0 1} clock {core_clk hclk} {
