@@ -63,6 +63,7 @@
       "+test=counters",
       "+test=score_limit",
       "+test=gaps",
+      "+test=sort",
       "+test=lane_map",
       "+test=hreset",
       "+test=core_reset",
