@@ -75,8 +75,8 @@ ci-model:
 	$(PYTHON) -m pytest model -q
 
 ci-function:
-	$(SIGNOFF) run signoff/ifec_lane.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/ci_lane_function
-	$(SIGNOFF) run signoff/ifec_top.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/ci_top_function
+	$(SIGNOFF) run signoff/ifec_lane.toml --only lock,design,bench,coverage,mutants -j 3 --out $(BUILD)/signoff/ci_lane_function
+	$(SIGNOFF) run signoff/ifec_top.toml --only lock,design,bench,coverage,mutants -j 3 --out $(BUILD)/signoff/ci_top_function
 
 ci-layout:
 	$(MAKE) -j1 lane-final lane-gds lane-check lane-slack lane-early lane-abstract
