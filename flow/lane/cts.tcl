@@ -35,18 +35,7 @@ estimate_parasitics -placement
 # reports
 report_design_area
 report_clock_skew >> $reports/$step.skew.txt
-report_checks -path_delay max -scenes slow -group_path_count 20 -fields {fanout capacitance slew} > $reports/$step.setup.txt
-report_checks -path_delay min -scenes fast -group_path_count 10 > $reports/$step.hold_fast.txt
-report_checks -path_delay min -scenes slow -group_path_count 10 > $reports/$step.hold_slow.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/$step.electrical.txt
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-
-set summary [open $reports/$step.slack.txt w]
-puts $summary "setup [worst_slack -max]"
-puts $summary "hold [worst_slack -min]"
-close $summary
+stage_reports
 
 write_db $env(LANE_DIR)/$step.odb
 write_def $env(LANE_DIR)/$step.def
