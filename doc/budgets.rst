@@ -111,3 +111,17 @@ symbols                 138.2              129.2
 counts                  88.1               119.1
 scan_out                97.5               101.2
 ======================  =================  ================
+
+Flat timing
+-----------
+
+Run ``flat-02`` timed the routed lane in all four instances with the routed top, on extracted
+parasitics, in both modes at SS and FF. Every path across the partition boundary meets. Soft inputs
+reach the input registers with 97 to 110 ps of setup slack at SS and 32 to 33 ps of hold slack at FF.
+Symbols leave with 52 ps of setup slack or more at SS, lanes 0 and 3 being the worst as the derivation
+expects, and 61 ps of hold slack or more at FF. The lanes' output registers are clocked 8 to 15 ps
+after the switch registers at SS and 6 to 14 ps after them at FF, inside the 30 ps that the output
+budgets carry for skew. The budgets therefore stand as derived. Note that the top's required port
+buffer on each soft input takes part of the 5 ps that the soft budget leaves beyond the top's 240 ps;
+the lane's own slack on those paths (above 100 ps at SS) covers it.
+

@@ -119,7 +119,10 @@ by what they are. None of them has been run at this revision.
      - A free M7 column over the clock pins, the partition's insertion delay
        taken as the sink's, and the outer lanes' control nets in the channels.
      - flat timing at SS and FF in both modes, with the clock arrivals at
-       every lane's port registers and at the switch registers
+       every lane's port registers and at the switch registers (run
+       flat-02: lanes' output registers 8 to 15 ps after the switch
+       registers at SS, 6 to 14 ps at FF; the outer lanes about 5 to 7 ps
+       later than the inner ones)
    * - 11
      - At 2.1 to 2.7 W/mm2, with the SRAM at its Liberty's 7.9 mW, bumps 50 um
        apart give 1.7 to 2.2% drop at the top, at or over its 2.0% share.
@@ -128,7 +131,8 @@ by what they are. None of them has been run at this revision.
        on M9 (about 1.1 to 1.4%), stated as a requirement on the package. The
        SRAM is taken at the Liberty's figure.
      - sign-off IR analysis at both levels, with the sum of the two drops
-       within 3%
+       within 3% (runs lane-06 and top-09: lane 0.60%, top 3.18% on VDD
+       and 3.62% on VSS, so the sum misses; listed as open)
    * - 12
      - The 30 to 80 um region must hold both slots' syndrome trees, counts and
        LRP selection and the 4,096 carried flops, which puts it at 63 to 75%.

@@ -17,6 +17,15 @@ top-03     constraints against the early check         early       n/a         n
 top-04     clock column over the lanes' clock pins     floorplan   n/a         n/a         n/a           n/a       n/a         n/a
 lane-04    committed RTL, clean build                  placed      +32.3       0           +16.4         n/a       n/a         12,769
 top-05     committed RTL, lane views of lane-04        placed      +22.6       0           +13.7         n/a       n/a         91,903 (die)
+top-06     top scan chains                             placed      n/a         n/a         n/a           n/a       n/a         n/a
+top-07     top clock tree, lane insertion balanced     cts         -68.5       -25,800     +0.8          n/a       n/a         n/a
+top-08     top routed on stand-in lane views           routed      -44.0       -8,060      +0.3          0         0           110,080 (die)
+lane-05    tree, routing, first whole sign-off         sign-off    +43.9       0           +9.8          0         0           12,905
+lane-06    denser grid, whole sign-off                 sign-off    +22.2       0           +9.9          0         0           12,940
+top-09     top on lane-06's views, sign-off checks     sign-off    +17.5       0           +8.3          0         0           110,080 (die)
+flat-01    flat, top on stand-in lane views            flat        +9.0        0           +1.5          n/a       n/a         n/a
+flat-02    flat, lane-06 and top-09                    flat        +13.1       0           +7.7          n/a       n/a         n/a
+func-01    coverage and mutants, both levels           function    n/a         n/a         n/a           n/a       n/a         n/a
 =========  ==========================================  ==========  ==========  ==========  ============  ========  ==========  =================
 
 Rows lane-01 to top-04 were made on earlier versions of the RTL, before it was committed. Rows
@@ -24,3 +33,10 @@ lane-04 and top-05 are ``make lane-place lane-abstract top-place`` on commit 9ef
 build: the lane synthesized to 69,223 cells (15,053 flops, 6.6% SLVT) at ``TEST_PATTERNS`` = 32, the
 value nearest the planned 70,000 cells, and the top's own logic to 8,698 cells. Both levels meet setup
 and hold at placement, and the floorplan checks and the sign-off command's early checks pass on both.
+
+Rows from lane-05 on are on the committed RTL, which is frozen at commit de60b09 (the last RTL change
+dropped two internal assertions of the symbol gearbox that fired in the top's gate simulation from a
+random start). Sign-off rows give the command's own figures on extracted parasitics; the router's
+reading at the end of the flow was +1.8 ps (lane) and +13.1 ps (top) on the same layouts. The flat rows
+come from ``make flat-timing`` (setup at SS, hold at FF).
+

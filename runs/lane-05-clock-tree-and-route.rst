@@ -1,5 +1,5 @@
 Lane 05: clock tree, routing and the first whole sign-off
-========================================================
+=========================================================
 
 The lane was taken from placement through the clock tree, global and detailed routing, fill and
 extraction to GDS. The first attempts were judged at global route; detailed routing started once the

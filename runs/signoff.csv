@@ -1,0 +1,17 @@
+name,figure,value
+ifec_lane,bench_latency_cycles,15
+ifec_lane,bench_latency_duty_cycles,15
+ifec_lane,bench_latency_idle_run_cycles,18
+ifec_lane,bench_throughput_gbps,235.99
+ifec_lane,cell_area_um2,12939.8
+ifec_lane,core_area_um2,22353.8
+ifec_lane,die_area_um2,22518
+ifec_lane,excepted_endpoints,0
+ifec_lane,exceptions,1
+ifec_lane,hold_slack_ns,0.009929
+ifec_lane,period_ns,0.678
+ifec_lane,power_mw,110.261
+ifec_lane,setup_slack_ns,0.02223
+ifec_lane,synth_cells,69223
+ifec_lane,timed_endpoints,60556
+ifec_lane,wire_length_um,672295
