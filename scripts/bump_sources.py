@@ -34,7 +34,9 @@ def main():
         for x, y in bumps(net, args.width, args.height):
             for shift in STRAP_SHIFTS:
                 for along in PAD_POINTS:
-                    points.append(f'["M9", {x + shift:.1f}, {y + along:.1f}]')
+                    # a pad at the die's edge feeds its straps only inside the die
+                    if 0.0 <= x + shift <= args.width and 0.0 <= y + along <= args.height:
+                        points.append(f'["M9", {x + shift:.1f}, {y + along:.1f}]')
         if not points:
             raise SystemExit(f"bump_sources: no {net} bump inside {args.width} x {args.height} um")
         lines.append(f"sources.{net} = [")
