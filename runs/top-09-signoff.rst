@@ -44,7 +44,7 @@ equiv, rtl, gatesim          pass (22 of 22 gate simulation items)
 slack, clocks, electrical    pass; setup +17.5 ps at SS, hold +8.3 ps at FF
 ir                           drop/VDD 3.1756% (22.2 mV), drop/VSS 3.624% (25.4 mV), against 2%
 lvs                          wells: 912 n-wells reach no tap, at x = 153.981 um inside lane 1
-drc                          TOP_DRC
+drc                          rule M4.S.2: 268 markers, M4.W.5: 98 markers, all at register file pins
 ===========================  ======================================================================
 
 The drop fell from 9 to 11% to 3.2 and 3.6%, still over the top's share; with the lane's 0.60% the sum
