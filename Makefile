@@ -80,7 +80,7 @@ ci-function:
 
 ci-layout:
 	$(MAKE) -j1 lane-final lane-gds lane-check lane-slack lane-early lane-abstract
-	$(MAKE) -j1 top-final top-gds top-check top-slack top-early
+	$(MAKE) -j1 top-final top-gds top-check top-slack top-early wells
 	$(MAKE) ci-netlists
 
 ci-netlists:
@@ -106,4 +106,4 @@ handoff: lane-gds lane-abstract top-gds
 signoff: ci-layout
 	$(SIGNOFF) run signoff/ifec_lane.toml -j 4
 	$(SIGNOFF) run signoff/ifec_top.toml -j 4
-	$(MAKE) targets
+	$(MAKE) targets wells

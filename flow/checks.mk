@@ -68,3 +68,17 @@ targets:
 	  --lane-netlist $(LANE_NETLIST) --top-netlist $(TOP_NETLIST) \
 	  --flat $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(mode)_$(corner).summary)) \
 	  --bench $(BENCH_REPORTS)
+
+# Every n-well of each level's GDS, the lanes' inside the top included, holds a tap. This stands in for the
+# sign-off command's wells item at the top (see signoff/pending). The check is first run on the two cases
+# in tests/cases, and must fail on the one with a tap taken away.
+.PHONY: wells wells-cases
+wells: wells-cases
+	$(PYTHON) scripts/check_wells.py --gds $(LANE)/6_final.gds --lef $(CELL_LEFS)
+	$(PYTHON) scripts/check_wells.py --gds $(TOP)/6_final.gds --lef $(CELL_LEFS)
+
+wells-cases:
+	$(PYTHON) scripts/check_wells.py --gds tests/cases/wells_tied.gds --lef tests/cases/wells_cells.lef
+	@if $(PYTHON) scripts/check_wells.py --gds tests/cases/wells_untied.gds --lef tests/cases/wells_cells.lef; then \
+	  echo "wells-cases: the check passed a layout with an untied n-well"; exit 1; \
+	fi

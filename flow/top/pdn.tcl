@@ -32,6 +32,20 @@ set m7_step 5.4
 set m7_offset [format %.3f [expr {fmod($clock_x + $m7_step / 2 - $m7_width / 2, $m7_step)}]]
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {$m7_step - $m7_width}] \
     -pitch [expr {2 * $m7_step}] -offset $m7_offset -extend_to_boundary
+# The drop analysis draws each lane's whole current at three points of every one of its M6 pins: the middle,
+# which is the clock column, and the two ends. With the nearest straps 2.4 and 3.0 um from the middle,
+# 3 to 5 mA a pin ran along 0.288 um of M6 and dropped 13 of the 22 mV seen at the lanes. One strap of each
+# rail now stands beside the spur, 0.2 um clear of its double-width wire (ground to the west, power to the
+# east), and straps of the rail whose regular strap lies over 1 um from a lane's end stand 0.35 um inside it.
+set spur_clear [expr {0.032 + 0.2 + $m7_width / 2}]
+set lane_box [[$clock_pin getInst] getBBox]
+set lane_west [ord::dbu_to_microns [$lane_box xMin]]
+set lane_east [ord::dbu_to_microns [$lane_box xMax]]
+foreach {net at} [list VSS [expr {$clock_x - $spur_clear}] VDD [expr {$clock_x + $spur_clear}] \
+        VDD [expr {$lane_west + 0.35}] VSS [expr {$lane_east - 0.35}] VDD [expr {$lane_east - 1.05}]] {
+    add_pdn_stripe -grid top -layer M7 -nets $net -width $m7_width -pitch 400 -number_of_straps 1 \
+        -offset [format %.3f $at] -extend_to_boundary
+}
 
 # M8 and M9 carry only the supplies, but no strap may be wider than 2 um, and M9 has 0.4 ohm a square.
 # Single 1.6 um straps under each bump dropped 9 to 11% of the supply, so M8 is covered by pairs of 1.8 um
