@@ -73,6 +73,11 @@ def main():
         sys.exit(f"gds: no layout for {len(missing)} cells: {', '.join(missing[:20])}")
     left = [name for name in undrawn + empty if name not in missing]
     if left:
+        # Such a cell has only the LEF abstract that placed it, whose pin and blockage shapes are no layout:
+        # the register file's abstract puts its signal pins 24 nm from its supply bars, which the rule deck
+        # then reads as drawn metal. The cell stays empty, as the stock flow leaves it.
+        for name in left:
+            layout.cell(name).clear()
         print(f"gds: left without a layout, as allowed: {', '.join(left)}")
 
     # only the top and what it places
