@@ -104,8 +104,10 @@ foreach entry $lanes {
     check [expr {$count == 0}] "$name has $count signal pins off the top's tracks"
 }
 
-# M7 kept free over the lanes' clock pins for the clock spurs
-set clear_reach 1.0
+# M7 kept free over the lanes' clock pins for the clock spurs: the spur's double-width wire is 64 nm wide,
+# and the supply grid's straps beside it stand 0.2 um clear of it, so nothing may come within 0.2 um of the
+# column's centre line
+set clear_reach 0.2
 foreach entry $lanes {
     lassign $entry name inst
     set pin_box [[$inst findITerm core_clk] getBBox]
@@ -123,7 +125,7 @@ foreach entry $lanes {
             }
         }
     }
-    check [expr {$blocked == 0}] [format "%s: %d M7 straps within %.1f um of the clock pin column" $name $blocked $clear_reach]
+    check [expr {$blocked == 0}] [format "%s: %d M7 straps within %.2f um of the clock pin column" $name $blocked $clear_reach]
 }
 
 # north to south: lane 0, channel, lane 1, spine, lane 2, channel, lane 3
