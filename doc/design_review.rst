@@ -131,8 +131,8 @@ by what they are. None of them has been run at this revision.
        on M9 (about 1.1 to 1.4%), stated as a requirement on the package. The
        SRAM is taken at the Liberty's figure.
      - sign-off IR analysis at both levels, with the sum of the two drops
-       within 3% (runs lane-06 and top-09: lane 0.60%, top 3.18% on VDD
-       and 3.62% on VSS, so the sum misses; listed as open)
+       within 3% (runs lane-07 and top-10: lane 0.60%, top 1.47% on VDD
+       and 1.65% on VSS, sums 2.07% and 2.25%)
    * - 12
      - The 30 to 80 um region must hold both slots' syndrome trees, counts and
        LRP selection and the 4,096 carried flops, which puts it at 63 to 75%.

@@ -25,6 +25,9 @@ lane-06    denser grid, whole sign-off                 sign-off    +22.2       0
 top-09     top on lane-06's views, sign-off checks     sign-off    +17.5       0           +8.3          0         0           110,080 (die)
 flat-01    flat, top on stand-in lane views            flat        +9.0        0           +1.5          n/a       n/a         n/a
 flat-02    flat, lane-06 and top-09                    flat        +13.1       0           +7.7          n/a       n/a         n/a
+lane-07    register files streamed empty, sign-off     sign-off    +22.2       0           +9.9          0         0           12,940
+top-10     straps at lanes' current points, sign-off   sign-off    +21.2       0           +10.0         0         0           110,080 (die)
+flat-03    flat, lane-07 and top-10                    flat        +21.5       0           +10.0         n/a       n/a         n/a
 func-01    coverage and mutants, both levels           function    n/a         n/a         n/a           n/a       n/a         n/a
 =========  ==========================================  ==========  ==========  ==========  ============  ========  ==========  =================
 

@@ -15,3 +15,20 @@ ifec_lane,setup_slack_ns,0.02223
 ifec_lane,synth_cells,69223
 ifec_lane,timed_endpoints,60556
 ifec_lane,wire_length_um,672295
+ifec_top,bench_cycles,3524
+ifec_top,bench_latency_cycles,16
+ifec_top,bench_latency_duty_cycles,17
+ifec_top,bench_throughput_gbps,235.988
+ifec_top,cell_area_um2,1946.97
+ifec_top,core_area_um2,110056
+ifec_top,die_area_um2,110080
+ifec_top,excepted_endpoints,5978
+ifec_top,exceptions,10
+ifec_top,hold_slack_ns,0.010025
+ifec_top,max_delays_ns,0.678
+ifec_top,period_ns,0.678
+ifec_top,power_mw,449.348
+ifec_top,setup_slack_ns,0.021209
+ifec_top,synth_cells,9136
+ifec_top,timed_endpoints,17183
+ifec_top,wire_length_um,164688
