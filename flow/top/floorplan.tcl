@@ -184,7 +184,7 @@ foreach name $lane_names {
 # rows and taps
 # A vertical halo over half a channel wide leaves the plain channels without rows, and a 1 um horizontal
 # halo keeps rows in the west margin for the soft-bit port buffers.
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x 1.0 -halo_width_y 3.0
 
 # soft-bit pins opposite their lane pins
