@@ -24,8 +24,9 @@ if {!$timing_view} {
     set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 }
 
-# scan_en is low in func and high in shift, where it also opens every clock gate.
-set_case_analysis [dict get {func 0 shift 1} $mode] [get_ports scan_en]
+# scan_en is held low in func. In shift it is a timed input with the scan budget, so that its own tree to every
+# scan flop and clock-gate test pin is checked.
+if {$mode eq "func"} { set_case_analysis 0 [get_ports scan_en] }
 
 # drivers and loads
 # The timing views are written without drivers, since a driver on core_clk would enter every arc of the view.
@@ -58,6 +59,10 @@ set_output_delay {*}$outside -max [dict get {func 400 shift 1000} $mode] $count_
 set_output_delay {*}$outside -min 0 $count_outputs
 
 # scan chains
+if {$mode eq "shift"} {
+    set_input_delay {*}$outside -max 1000 [get_ports scan_en]
+    set_input_delay {*}$outside -min 0 [get_ports scan_en]
+}
 set_input_delay {*}$outside -max [dict get {func 260 shift 1000} $mode] [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max [dict get {func 300 shift 1000} $mode] [get_ports {scan_out[*]}]

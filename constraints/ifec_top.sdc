@@ -24,9 +24,9 @@ set_clock_uncertainty -setup 20 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # mode pins
-# scan_en and test_mode are static within a mode: both low in func, both high in shift.
+# test_mode is static in both modes. scan_en is held low in func and timed as a scan input in shift (below), so
+# that its tree to the lanes and to every scan flop and clock-gate test pin is checked.
 if {$mode eq "shift"} {
-    set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 1 [get_ports test_mode]
 } else {
     set_case_analysis 0 [get_ports scan_en]
@@ -82,6 +82,14 @@ set_input_delay {*}$bus_outside -max [expr {$bus_period / 5.0}] [get_ports {scan
 set_input_delay {*}$bus_outside -min 0 [get_ports {scan_in[1]}]
 set_output_delay {*}$bus_outside -max [expr {$bus_period / 5.0}] [get_ports {scan_out[1]}]
 set_output_delay {*}$bus_outside -min 0 [get_ports {scan_out[1]}]
+
+# scan_en feeds the flops and clock gates of both clocks, so it is timed against each.
+if {$mode eq "shift"} {
+    set_input_delay {*}$core_outside -max [expr {$core_period / 5.0}] [get_ports scan_en]
+    set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+    set_input_delay {*}$bus_outside -max [expr {$bus_period / 5.0}] -add_delay [get_ports scan_en]
+    set_input_delay {*}$bus_outside -min 0 -add_delay [get_ports scan_en]
+}
 
 # asynchronous core reset
 # core_rst_n has no clock outside, so its path to the synchroniser (or, with test_mode high, to the
