@@ -9,6 +9,7 @@ LANE_NETLIST ?= $(BUILD)/ifec_lane/6_final.v
 LANE_SPEF ?= $(BUILD)/ifec_lane/6_final.spef
 LANE_SPEF_SS ?= $(LANE_SPEF)
 LANE_SPEF_FF ?= $(LANE_SPEF)
+LANE_PLACED_DEF ?= $(BUILD)/ifec_lane/3_2_place.def
 LANE_FINAL_DEF ?= $(BUILD)/ifec_lane/6_final.def
 TOP_NETLIST ?= $(BUILD)/ifec_top/6_final.v
 TOP_SPEF_SS ?= $(BUILD)/ifec_top/6_final.slow.spef
@@ -63,7 +64,7 @@ flat-estimate:
 
 # targets that the sign-off command does not measure
 targets:
-	$(PYTHON) scripts/check_targets.py --lane-def $(LANE_FINAL_DEF) --top-def $(TOP_FINAL_DEF) \
+	$(PYTHON) scripts/check_targets.py --lane-placed-def $(LANE_PLACED_DEF) --lane-def $(LANE_FINAL_DEF) --top-def $(TOP_FINAL_DEF) \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(LANE_VIEW_LEF) \
 	  --lane-netlist $(LANE_NETLIST) --top-netlist $(TOP_NETLIST) \
 	  --flat $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(mode)_$(corner).summary)) \

@@ -11,9 +11,9 @@ from collections import defaultdict
 from pathlib import Path
 
 WIDTH = 300.0
-HEIGHT = 75.06
+HEIGHT = 76.95
 UTILISATION_TARGET = 56.0
-UTILISATION_BAND = 8.0
+UTILISATION_BAND = 0.5
 REGION_DENSITY_MAX = 70.0
 REGIONS = [
     ("input registers and gearbox", 0.0, 30.0),
@@ -103,6 +103,18 @@ def read_def(path):
     dbu = float(lines[heads["UNITS"]].split()[3])
     box = [float(value) / dbu for value in re.findall(r"-?\d+", lines[heads["DIEAREA"]])]
     design["die"] = (min(box[0::2]), min(box[1::2]), max(box[0::2]), max(box[1::2]))
+
+    # rows step along x only, so each is one site high
+    design["rows"] = []
+    for line in lines:
+        found = re.match(r"\s*ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+1\s+STEP\s+(\d+)\s+\d+", line)
+        if found:
+            site, x, y, count, step = found.groups()
+            design["rows"].append((float(x) / dbu, float(y) / dbu, (float(x) + int(count) * float(step)) / dbu))
+        elif line.split()[:1] == ["ROW"]:
+            raise InputError(f"{path}: cannot read the row '{line.strip()}'")
+    if not design["rows"]:
+        raise InputError(f"{path}: no rows")
 
     for tokens in statements(lines, heads["COMPONENTS"] + 1, "COMPONENTS"):
         name, master = unescape(tokens[1]), tokens[2]
@@ -329,7 +341,13 @@ def check_layers(design, flow, report):
 
 def check_utilisation(design, masters, sram_boxes, report):
     die = design["die"]
-    core = (die[2] - die[0]) * (die[3] - die[1])
+    site_height = {round(master["height"], 4) for master in masters.values() if master["class"] == ["CORE"]}
+    if len(site_height) != 1:
+        raise InputError(f"cell LEFs give {len(site_height)} cell heights, one expected")
+    rows = design["rows"]
+    core_width = max(row[2] for row in rows) - min(row[0] for row in rows)
+    core_height = max(row[1] for row in rows) + site_height.pop() - min(row[1] for row in rows)
+    core = core_width * core_height
     cells = 0.0
     macros = 0.0
     logic = []
@@ -351,8 +369,9 @@ def check_utilisation(design, masters, sram_boxes, report):
                 flavours[found.group(1)] += 1
     utilisation = 100 * (cells + macros) / core
     report.check(abs(utilisation - UTILISATION_TARGET) <= UTILISATION_BAND,
-                 f"utilisation {utilisation:.1f}% (cells, taps and macros over the core; target "
-                 f"{UTILISATION_TARGET:.0f} +- {UTILISATION_BAND:.0f})")
+                 f"utilisation {utilisation:.2f}% ({cells:.0f} um2 of cells and taps and {macros:.0f} um2 of macros "
+                 f"over the rows' {core_width:.2f} x {core_height:.2f} um; target {UTILISATION_TARGET:.1f} "
+                 f"+- {UTILISATION_BAND:.1f})")
     total = sum(flavours.values())
     share = 100 * flavours["SL"] / total if total else 0.0
     report.check(total > 0 and share <= SLVT_MAX,

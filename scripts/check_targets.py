@@ -12,6 +12,7 @@ from pathlib import Path
 
 UTILISATION = 56.0
 UTILISATION_BAND = 8.0
+PLACED_BAND = 0.5
 CHANNEL_MAX = 10.0
 SLVT_MAX = 32.0
 PORT_SKEW_MAX = 30.0
@@ -89,9 +90,8 @@ class Report:
             self.failures += 1
 
 
-def check_utilisation(arguments, report):
-    masters = read_lef(arguments.lef)
-    dbu, rows, components = read_def(arguments.lane_def)
+def utilisation_of(path, masters):
+    dbu, rows, components = read_def(path)
 
     # Rows step along x only, so each is one cell high.
     heights = {round(height, 4) for width, height, klass in masters.values() if klass == ["CORE"]}
@@ -100,7 +100,7 @@ def check_utilisation(arguments, report):
     left, bottom, right, top = core_box(dbu, rows, heights.pop())
     core = (right - left) * (top - bottom)
     cells = macros = 0.0
-    counted = skipped = 0
+    skipped = 0
     for name, master, place in components:
         if master not in masters:
             raise InputError(f"no LEF macro {master} for {name}")
@@ -112,12 +112,21 @@ def check_utilisation(arguments, report):
             macros += width * height
         else:
             cells += width * height
-        counted += 1
-    utilisation = 100 * (cells + macros) / core
-    report.check(abs(utilisation - UTILISATION) <= UTILISATION_BAND,
-                 f"partition utilisation {utilisation:.1f}%: {cells:.0f} um2 of cells and taps and {macros:.0f} um2 "
-                 f"of macros ({counted} instances; {skipped} fill and decap cells left out) over a core of "
-                 f"{right - left:.2f} x {top - bottom:.2f} um; target {UTILISATION:.0f}% +- {UTILISATION_BAND:.0f}")
+    return 100 * (cells + macros) / core, cells, macros, skipped, (right - left, top - bottom)
+
+
+def check_utilisation(arguments, report):
+    masters = read_lef(arguments.lef)
+    placed, cells, macros, _, core = utilisation_of(arguments.lane_placed_def, masters)
+    report.check(abs(placed - UTILISATION) <= PLACED_BAND,
+                 f"partition utilisation at placement {placed:.2f}%: {cells:.0f} um2 of cells and taps and "
+                 f"{macros:.0f} um2 of macros over a core of {core[0]:.2f} x {core[1]:.2f} um; target "
+                 f"{UTILISATION:.1f}% +- {PLACED_BAND:.1f}")
+    routed, cells, macros, skipped, core = utilisation_of(arguments.lane_def, masters)
+    report.check(abs(routed - UTILISATION) <= UTILISATION_BAND,
+                 f"partition utilisation routed {routed:.2f}% with the clock tree and hold buffers: {cells:.0f} um2 "
+                 f"of cells and taps ({skipped} fill and decap cells left out); bound {UTILISATION:.0f}% "
+                 f"+- {UTILISATION_BAND:.0f}")
 
 
 def check_channels(arguments, report):
@@ -276,7 +285,7 @@ def check_bench(arguments, report):
 
 
 CHECKS = {
-    "utilisation": (check_utilisation, ("lane_def", "lef")),
+    "utilisation": (check_utilisation, ("lane_placed_def", "lane_def", "lef")),
     "channels": (check_channels, ("top_def", "lef")),
     "slvt": (check_slvt, ("lane_netlist", "top_netlist")),
     "clocks": (check_clocks, ("flat",)),
@@ -286,6 +295,7 @@ CHECKS = {
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--lane-placed-def", help="placed DEF of ifec_lane")
     parser.add_argument("--lane-def", help="final DEF of ifec_lane")
     parser.add_argument("--top-def", help="final DEF of ifec_top")
     parser.add_argument("--lef", nargs="+", help="technology, cell, SRAM and lane LEF")

@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 
 # targets
 set die_width 320.0
-set die_height 344.0
+set die_height 351.56
 set die_slack 2.0
 set west_margin 4.0
 set east_margin 16.0
@@ -44,7 +44,7 @@ set die [$block getDieArea]
 set width [microns [$die dx]]
 set height [microns [$die dy]]
 check [expr {[near $width $die_width $die_slack] && [near $height $die_height $die_slack]}] \
-    [format "die %.3f x %.3f um, target %.0f x %.0f" $width $height $die_width $die_height]
+    [format "die %.3f x %.3f um, target %.2f x %.2f" $width $height $die_width $die_height]
 
 # lanes by name
 set lanes {}

@@ -6,9 +6,9 @@ set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 
 # outline
-# The strip is 300 um by 278 rows, 56% full at the specification's utilisation, until the RTL is frozen.
+# 285 rows hold the placed cells, taps and register files of the frozen RTL at 56% in the 283 inner rows.
 set width 300.0
-set rows 278
+set rows 285
 set site_name asap7sc7p5t
 foreach lib [[ord::get_db] getLibs] {
     set site [$lib findSite $site_name]
