@@ -47,6 +47,7 @@ help:
 	@echo "                      simulations and flat timing on its netlists"
 	@echo "Variables: BUILD=$(BUILD) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)"
 
+include flow/stamps.mk
 include tools/tools.mk
 include flow/lane.mk
 -include flow/top.mk
