@@ -22,9 +22,14 @@ LANE_ENV = LANE_DIR=$(LANE) LANE_SDC=$(LANE_SDC) SIGNOFF_MODE=func PNR_HOOKS=$(P
 define lane_step
 	@mkdir -p $(LANE_LOGS) $(LANE)/reports
 	@echo "$(1): $(LANE_LOGS)/$(1).log"
-	@$(LANE_ENV) LIBS="$(LIBS_SS)" $(4) LANE_INPUT=$(2) LANE_STEP=$(1) $(PNR) $(LANE_SCRIPTS)/$(3) > $(LANE_LOGS)/$(1).log 2>&1 \
+	@$(call lane_command,$(1),$(2),$(3),$(4)) > $(LANE_LOGS)/$(1).log 2>&1 \
 	  || { tail -n 30 $(LANE_LOGS)/$(1).log; exit 1; }
 endef
+# its command line, which its stamp also holds
+lane_command = $(LANE_ENV) LIBS="$(LIBS_SS)" $(4) LANE_INPUT=$(2) LANE_STEP=$(1) $(PNR) $(LANE_SCRIPTS)/$(3)
+
+# its stamp (flow/stamps.mk): step, input, script, more environment, the other sources it reads
+lane_stamp = $(call stamp,$(LANE)/stamps/$(1).sha,$(LANE_SCRIPTS)/$(3) $(5),$(call lane_command,$(1),$(2),$(3),$(4)))
 
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-gds lane-check lane-early lane-abstract lane-picture lane-clean
 
@@ -38,13 +43,16 @@ lane-final: $(LANE)/6_final.odb
 lane-gds: $(LANE)/6_final.gds
 
 # synthesis
-$(LANE)/1_synth.v: $(LANE_FILES) $(LANE_SOURCES) $(LANE_SDC) $(SYNTH_SCRIPT) flow/lane.mk
+LANE_SYNTH_COMMAND = $(SYNTH_RUN) -top ifec_lane -files $(LANE_FILES) -sdc $(LANE_SDC) -netlist $(LANE)/1_synth.v \
+  -reports $(LANE)/reports/synth -libs "$(LIBS_SS)" -macro_libs $(SRAM_LIB) -lefs "$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)" \
+  -rc $(RC_TCL) -slvt_max $(LANE_SLVT_MAX) -effort $(LANE_SYNTH_EFFORT) -late_derate $(LANE_SYNTH_DERATE) \
+  -stages $(LANE)/stages
+
+$(call stamp,$(LANE)/stamps/1_synth.sha,$(LANE_FILES) $(LANE_SOURCES) $(LANE_SDC) $(SYNTH_SCRIPT),$(LANE_SYNTH_COMMAND))
+$(LANE)/1_synth.v: $(LANE)/stamps/1_synth.sha
 	@mkdir -p $(LANE_LOGS) $(LANE)/reports/synth
 	@echo "1_synth: $(LANE_LOGS)/1_synth.log"
-	@$(SYNTH_RUN) -top ifec_lane -files $(LANE_FILES) -sdc $(LANE_SDC) -netlist $@ -reports $(LANE)/reports/synth \
-	  -libs "$(LIBS_SS)" -macro_libs $(SRAM_LIB) -lefs "$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)" -rc $(RC_TCL) \
-	  -slvt_max $(LANE_SLVT_MAX) -effort $(LANE_SYNTH_EFFORT) -late_derate $(LANE_SYNTH_DERATE) \
-	  -stages $(LANE)/stages > $(LANE_LOGS)/1_synth.log 2>&1 \
+	@$(LANE_SYNTH_COMMAND) > $(LANE_LOGS)/1_synth.log 2>&1 \
 	  || { tail -n 30 $(LANE_LOGS)/1_synth.log; exit 1; }
 	@cat $(LANE)/reports/synth/threshold.txt
 
@@ -52,46 +60,58 @@ $(LANE)/1_synth.v: $(LANE_FILES) $(LANE_SOURCES) $(LANE_SDC) $(SYNTH_SCRIPT) flo
 LANE_EQUIV_HINTS = $(LANE)/stages
 
 # floorplan, scan flops and grid
-$(LANE)/2_1_floorplan.odb: $(LANE)/1_synth.v $(LANE_SCRIPTS)/floorplan.tcl $(LANE_SCRIPTS)/load.tcl $(LANE_SCRIPTS)/stripes.tcl
+$(call lane_stamp,2_1_floorplan,$(LANE)/1_synth.v,floorplan.tcl,,$(LANE_SCRIPTS)/load.tcl $(LANE_SCRIPTS)/stripes.tcl)
+$(LANE)/2_1_floorplan.odb: $(LANE)/1_synth.v $(LANE)/stamps/2_1_floorplan.sha
 	$(call lane_step,2_1_floorplan,$<,floorplan.tcl)
 
-$(LANE)/2_2_scan.odb: $(LANE)/2_1_floorplan.odb $(LANE_SCRIPTS)/scan.tcl $(LANE_SCRIPTS)/load.tcl
+$(call lane_stamp,2_2_scan,$(LANE)/2_1_floorplan.odb,scan.tcl,,$(LANE_SCRIPTS)/load.tcl)
+$(LANE)/2_2_scan.odb: $(LANE)/2_1_floorplan.odb $(LANE)/stamps/2_2_scan.sha
 	$(call lane_step,2_2_scan,$<,scan.tcl)
 
-$(LANE)/2_3_pdn.odb: $(LANE)/2_2_scan.odb $(LANE_SCRIPTS)/pdn.tcl $(LANE_SCRIPTS)/stripes.tcl $(LANE_SCRIPTS)/load.tcl
+$(call lane_stamp,2_3_pdn,$(LANE)/2_2_scan.odb,pdn.tcl,,$(LANE_SCRIPTS)/stripes.tcl $(LANE_SCRIPTS)/load.tcl)
+$(LANE)/2_3_pdn.odb: $(LANE)/2_2_scan.odb $(LANE)/stamps/2_3_pdn.sha
 	$(call lane_step,2_3_pdn,$<,pdn.tcl)
 
 # placement
-$(LANE)/3_1_stitch.odb: $(LANE)/2_3_pdn.odb $(LANE_SCRIPTS)/stitch.tcl $(LANE_SCRIPTS)/load.tcl
+$(call lane_stamp,3_1_stitch,$(LANE)/2_3_pdn.odb,stitch.tcl,,$(LANE_SCRIPTS)/load.tcl)
+$(LANE)/3_1_stitch.odb: $(LANE)/2_3_pdn.odb $(LANE)/stamps/3_1_stitch.sha
 	$(call lane_step,3_1_stitch,$<,stitch.tcl)
 
-$(LANE)/3_2_place.odb: $(LANE)/3_1_stitch.odb $(LANE_SCRIPTS)/place.tcl $(LANE_SCRIPTS)/load.tcl $(LANE_SDC) $(PNR_HOOKS)
+$(call lane_stamp,3_2_place,$(LANE)/3_1_stitch.odb,place.tcl,,$(LANE_SCRIPTS)/load.tcl $(LANE_SDC) $(PNR_HOOKS))
+$(LANE)/3_2_place.odb: $(LANE)/3_1_stitch.odb $(LANE)/stamps/3_2_place.sha
 	$(call lane_step,3_2_place,$<,place.tcl)
 
 # clock tree and routing, with hold repaired at FF
 LANE_TREE_ENV = LIBS_FAST="$(LIBS_FF)" LANE_CLOCK_TREE=1
 
-$(LANE)/4_cts.odb: $(LANE)/3_2_place.odb $(LANE_SCRIPTS)/cts.tcl $(LANE_SCRIPTS)/load.tcl $(LANE_SDC)
+$(call lane_stamp,4_cts,$(LANE)/3_2_place.odb,cts.tcl,LIBS_FAST="$(LIBS_FF)",$(LANE_SCRIPTS)/load.tcl $(LANE_SDC))
+$(LANE)/4_cts.odb: $(LANE)/3_2_place.odb $(LANE)/stamps/4_cts.sha
 	$(call lane_step,4_cts,$<,cts.tcl,LIBS_FAST="$(LIBS_FF)")
 
-$(LANE)/5_1_grt.odb: $(LANE)/4_cts.odb $(LANE_SCRIPTS)/grt.tcl $(LANE_SCRIPTS)/load.tcl $(LANE_SDC)
+$(call lane_stamp,5_1_grt,$(LANE)/4_cts.odb,grt.tcl,$(LANE_TREE_ENV),$(LANE_SCRIPTS)/load.tcl $(LANE_SDC))
+$(LANE)/5_1_grt.odb: $(LANE)/4_cts.odb $(LANE)/stamps/5_1_grt.sha
 	$(call lane_step,5_1_grt,$<,grt.tcl,$(LANE_TREE_ENV))
 
-$(LANE)/5_2_route.odb: $(LANE)/5_1_grt.odb $(LANE_SCRIPTS)/route.tcl $(LANE_SCRIPTS)/load.tcl $(LANE_SDC) $(PNR_HOOKS)
+$(call lane_stamp,5_2_route,$(LANE)/5_1_grt.odb,route.tcl,$(LANE_TREE_ENV),$(LANE_SCRIPTS)/load.tcl $(LANE_SDC) $(PNR_HOOKS))
+$(LANE)/5_2_route.odb: $(LANE)/5_1_grt.odb $(LANE)/stamps/5_2_route.sha
 	$(call lane_step,5_2_route,$<,route.tcl,$(LANE_TREE_ENV))
 
 # fill, netlist and parasitics
-$(LANE)/6_final.odb: $(LANE)/5_2_route.odb $(LANE_SCRIPTS)/final.tcl $(LANE_SCRIPTS)/load.tcl $(LANE_SDC)
+$(call lane_stamp,6_final,$(LANE)/5_2_route.odb,final.tcl,$(LANE_TREE_ENV),$(LANE_SCRIPTS)/load.tcl $(LANE_SDC))
+$(LANE)/6_final.odb: $(LANE)/5_2_route.odb $(LANE)/stamps/6_final.sha
 	$(call lane_step,6_final,$<,final.tcl,$(LANE_TREE_ENV))
 
 $(LANE)/6_final.v $(LANE)/6_final.spef: $(LANE)/6_final.odb
 	@test -f $@ || { echo "$@ is written by the step that writes $<"; exit 1; }
 
 # GDS with the cells' layouts; the register file has none
-$(LANE)/6_final.gds: $(LANE)/6_final.def flow/gds.py
+LANE_GDS_COMMAND = $(PYTHON) flow/gds.py --def $(LANE)/6_final.def --tech $(KLAYOUT_TECH) \
+  --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) --gds $(CELL_GDS) --allow-empty 'fakeregfile_128x64' --out $(LANE)/6_final.gds
+
+$(call stamp,$(LANE)/stamps/gds.sha,flow/gds.py,$(LANE_GDS_COMMAND))
+$(LANE)/6_final.gds: $(LANE)/6_final.def $(LANE)/stamps/gds.sha
 	@echo "gds: $(LANE_LOGS)/gds.log"
-	@$(PYTHON) flow/gds.py --def $< --tech $(KLAYOUT_TECH) --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) \
-	  --gds $(CELL_GDS) --allow-empty 'fakeregfile_128x64' --out $@ > $(LANE_LOGS)/gds.log 2>&1 \
+	@$(LANE_GDS_COMMAND) > $(LANE_LOGS)/gds.log 2>&1 \
 	  || { tail -n 20 $(LANE_LOGS)/gds.log; exit 1; }
 
 # own floorplan and scan check
@@ -110,16 +130,20 @@ LANE_VIEW_SPEF ?= $(LANE)/6_final.spef
 LANE_VIEWS = $(LANE)/abstract/ifec_lane.lef $(foreach corner,SS TT FF,$(LANE)/abstract/ifec_lane_$(corner).lib)
 lane-abstract: $(LANE_VIEWS)
 
-$(LANE)/abstract/ifec_lane.lef: $(LANE_VIEW_SOURCE) $(LANE_SCRIPTS)/abstract.tcl
+$(call lane_stamp,abstract_lef,$(LANE_VIEW_SOURCE),abstract.tcl)
+$(LANE)/abstract/ifec_lane.lef: $(LANE_VIEW_SOURCE) $(LANE)/stamps/abstract_lef.sha
 	@mkdir -p $(LANE)/abstract
 	$(call lane_step,abstract_lef,$<,abstract.tcl)
 
-$(LANE)/abstract/ifec_lane_%.lib: $(LANE_VIEW_SOURCE) $(LANE_VIEW_SPEF) $(LANE_SDC) $(LANE_SCRIPTS)/abstract.tcl
+# the timing view of one corner
+lane_view_command = $(LANE_ENV) LIBS="$(LIBS_$(1))" LANE_INPUT=$(LANE_VIEW_SOURCE) LANE_STEP=abstract_$(1) LANE_CORNER=$(1) \
+  LANE_TIMING_VIEW=1 LANE_CLOCK_TREE=1 LANE_SPEF=$(LANE_VIEW_SPEF) $(PNR) $(LANE_SCRIPTS)/abstract.tcl
+
+$(foreach corner,SS TT FF,$(call stamp,$(LANE)/stamps/abstract_$(corner).sha,$(LANE_SDC) $(LANE_SCRIPTS)/abstract.tcl,$(call lane_view_command,$(corner))))
+$(LANE)/abstract/ifec_lane_%.lib: $(LANE_VIEW_SOURCE) $(LANE_VIEW_SPEF) $(LANE)/stamps/abstract_%.sha
 	@mkdir -p $(LANE)/abstract $(LANE_LOGS)
 	@echo "abstract_$*: $(LANE_LOGS)/abstract_$*.log"
-	@$(LANE_ENV) LIBS="$(LIBS_$*)" LANE_INPUT=$< LANE_STEP=abstract_$* LANE_CORNER=$* LANE_TIMING_VIEW=1 \
-	  LANE_CLOCK_TREE=1 LANE_SPEF=$(LANE_VIEW_SPEF) \
-	  $(PNR) $(LANE_SCRIPTS)/abstract.tcl > $(LANE_LOGS)/abstract_$*.log 2>&1 \
+	@$(call lane_view_command,$*) > $(LANE_LOGS)/abstract_$*.log 2>&1 \
 	  || { tail -n 30 $(LANE_LOGS)/abstract_$*.log; exit 1; }
 
 # picture
