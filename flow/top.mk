@@ -24,9 +24,14 @@ TOP_ENV = TOP_DIR=$(TOP) TOP_SDC=$(TOP_SDC) SIGNOFF_MODE=func PLATFORM_DIR=$(PLA
 define top_step
 	@mkdir -p $(TOP_LOGS) $(TOP)/reports
 	@echo "$(1): $(TOP_LOGS)/$(1).log"
-	@$(TOP_ENV) $(4) TOP_INPUT=$(2) TOP_STEP=$(1) $(PNR) $(TOP_SCRIPTS)/$(3) > $(TOP_LOGS)/$(1).log 2>&1 \
+	@$(call top_command,$(1),$(2),$(3),$(4)) > $(TOP_LOGS)/$(1).log 2>&1 \
 	  || { tail -n 30 $(TOP_LOGS)/$(1).log; exit 1; }
 endef
+# its command line, which its stamp also holds
+top_command = $(TOP_ENV) $(4) TOP_INPUT=$(2) TOP_STEP=$(1) $(PNR) $(TOP_SCRIPTS)/$(3)
+
+# its stamp (flow/stamps.mk): step, input, script, more environment, the other sources it reads
+top_stamp = $(call stamp,$(TOP)/stamps/$(1).sha,$(TOP_SCRIPTS)/$(3) $(5),$(call top_command,$(1),$(2),$(3),$(4)))
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds top-check top-early top-picture top-clean
 
@@ -43,61 +48,75 @@ top-gds: $(TOP)/6_final.gds
 # The lane's sources give its ports, and it stays a box timed by its slow view. The reset synchroniser keeps its
 # border, so that its test bypass stays a plain multiplexer that the crossing check can follow: merged with the
 # logic behind it, it left core_rst_n reaching 1,799 registers in the check's eyes.
-$(TOP)/sources.f: $(TOP_FILES)
+$(call stamp,$(TOP)/stamps/sources.sha,$(TOP_FILES),cat $(TOP_FILES))
+$(TOP)/sources.f: $(TOP)/stamps/sources.sha
 	@mkdir -p $(TOP)
 	cat $(TOP_FILES) > $@
 
-$(TOP)/1_synth.v: $(TOP)/sources.f $(TOP_SOURCES) $(TOP_SDC) $(SYNTH_SCRIPT) $(LANE_LIB_SS) $(LANE_LEF)
+TOP_SYNTH_COMMAND = $(SYNTH_RUN) -top ifec_top -files $(TOP)/sources.f -blackbox ifec_lane -keep_modules reset_sync \
+  -sdc $(TOP_SDC) -netlist $(TOP)/1_synth.v -reports $(TOP)/reports/synth -libs "$(LIBS_SS)" -macro_libs $(LANE_LIB_SS) \
+  -lefs "$(TECH_LEF) $(CELL_LEFS) $(LANE_LEF)" -rc $(RC_TCL) -slvt_max $(TOP_SLVT_MAX)
+
+$(call stamp,$(TOP)/stamps/1_synth.sha,$(TOP_SOURCES) $(TOP_SDC) $(SYNTH_SCRIPT),$(TOP_SYNTH_COMMAND))
+$(TOP)/1_synth.v: $(TOP)/sources.f $(LANE_LIB_SS) $(LANE_LEF) $(TOP)/stamps/1_synth.sha
 	@mkdir -p $(TOP_LOGS) $(TOP)/reports/synth
 	@echo "1_synth: $(TOP_LOGS)/1_synth.log"
-	@$(SYNTH_RUN) -top ifec_top -files $(TOP)/sources.f -blackbox ifec_lane -keep_modules reset_sync -sdc $(TOP_SDC) -netlist $@ \
-	  -reports $(TOP)/reports/synth -libs "$(LIBS_SS)" -macro_libs $(LANE_LIB_SS) \
-	  -lefs "$(TECH_LEF) $(CELL_LEFS) $(LANE_LEF)" -rc $(RC_TCL) \
-	  -slvt_max $(TOP_SLVT_MAX) > $(TOP_LOGS)/1_synth.log 2>&1 \
+	@$(TOP_SYNTH_COMMAND) > $(TOP_LOGS)/1_synth.log 2>&1 \
 	  || { tail -n 30 $(TOP_LOGS)/1_synth.log; exit 1; }
 	@cat $(TOP)/reports/synth/threshold.txt
 
 # floorplan, scan flops and grid
-$(TOP)/2_1_floorplan.odb: $(TOP)/1_synth.v $(TOP_SCRIPTS)/floorplan.tcl $(TOP_SCRIPTS)/load.tcl $(TOP_SDC) $(LANE_LEF) $(LANE_LIB_FF)
+$(call top_stamp,2_1_floorplan,$(TOP)/1_synth.v,floorplan.tcl,,$(TOP_SCRIPTS)/load.tcl $(TOP_SDC))
+$(TOP)/2_1_floorplan.odb: $(TOP)/1_synth.v $(LANE_LEF) $(LANE_LIB_FF) $(TOP)/stamps/2_1_floorplan.sha
 	$(call top_step,2_1_floorplan,$<,floorplan.tcl)
 
-$(TOP)/2_2_scan.odb: $(TOP)/2_1_floorplan.odb $(TOP_SCRIPTS)/scan.tcl
+$(call top_stamp,2_2_scan,$(TOP)/2_1_floorplan.odb,scan.tcl,,)
+$(TOP)/2_2_scan.odb: $(TOP)/2_1_floorplan.odb $(TOP)/stamps/2_2_scan.sha
 	$(call top_step,2_2_scan,$<,scan.tcl)
 
-$(TOP)/2_3_pdn.odb: $(TOP)/2_2_scan.odb $(TOP_SCRIPTS)/pdn.tcl
+$(call top_stamp,2_3_pdn,$(TOP)/2_2_scan.odb,pdn.tcl,,)
+$(TOP)/2_3_pdn.odb: $(TOP)/2_2_scan.odb $(TOP)/stamps/2_3_pdn.sha
 	$(call top_step,2_3_pdn,$<,pdn.tcl)
 
 # chains stitched by place, then placement
-$(TOP)/3_1_stitch.odb: $(TOP)/2_3_pdn.odb $(TOP_SCRIPTS)/stitch.tcl
+$(call top_stamp,3_1_stitch,$(TOP)/2_3_pdn.odb,stitch.tcl,,)
+$(TOP)/3_1_stitch.odb: $(TOP)/2_3_pdn.odb $(TOP)/stamps/3_1_stitch.sha
 	$(call top_step,3_1_stitch,$<,stitch.tcl)
 
-$(TOP)/3_place.odb: $(TOP)/3_1_stitch.odb $(TOP_SCRIPTS)/place.tcl $(TOP_HOOKS)
+$(call top_stamp,3_place,$(TOP)/3_1_stitch.odb,place.tcl,,$(TOP_HOOKS))
+$(TOP)/3_place.odb: $(TOP)/3_1_stitch.odb $(TOP)/stamps/3_place.sha
 	$(call top_step,3_place,$<,place.tcl)
 
 # clock trees, then repair against the propagated clocks
-$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(TOP_SCRIPTS)/cts.tcl $(TOP_SCRIPTS)/clock_lanes.tcl $(TOP_HOOKS)
+$(call top_stamp,4_cts,$(TOP)/3_place.odb,cts.tcl,TOP_CLOCK_TREE=0,$(TOP_SCRIPTS)/clock_lanes.tcl $(TOP_HOOKS))
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(TOP)/stamps/4_cts.sha
 	$(call top_step,4_cts,$<,cts.tcl,TOP_CLOCK_TREE=0)
 
 # global routing with repair, then the router
-$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb $(TOP_SCRIPTS)/grt.tcl $(TOP_SCRIPTS)/clock_lanes.tcl $(TOP_HOOKS)
+$(call top_stamp,5_1_grt,$(TOP)/4_cts.odb,grt.tcl,TOP_CLOCK_TREE=1,$(TOP_SCRIPTS)/clock_lanes.tcl $(TOP_HOOKS))
+$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb $(TOP)/stamps/5_1_grt.sha
 	$(call top_step,5_1_grt,$<,grt.tcl,TOP_CLOCK_TREE=1)
 
-$(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb $(TOP_SCRIPTS)/route.tcl $(TOP_HOOKS)
+$(call top_stamp,5_2_route,$(TOP)/5_1_grt.odb,route.tcl,TOP_CLOCK_TREE=1,$(TOP_HOOKS))
+$(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb $(TOP)/stamps/5_2_route.sha
 	$(call top_step,5_2_route,$<,route.tcl,TOP_CLOCK_TREE=1)
 	@cat $(TOP)/reports/5_2_route.violations.txt
 
 # fill, netlist and parasitics at both corners
-$(TOP)/6_final.odb: $(TOP)/5_2_route.odb $(TOP_SCRIPTS)/final.tcl $(TOP_SCRIPTS)/clock_lanes.tcl $(TOP_HOOKS)
+$(call top_stamp,6_final,$(TOP)/5_2_route.odb,final.tcl,TOP_CLOCK_TREE=1,$(TOP_SCRIPTS)/clock_lanes.tcl $(TOP_HOOKS))
+$(TOP)/6_final.odb: $(TOP)/5_2_route.odb $(TOP)/stamps/6_final.sha
 	$(call top_step,6_final,$<,final.tcl,TOP_CLOCK_TREE=1)
 
 # GDS: the top streamed from its DEF, with the kit's cells and the lane's own GDS
 LANE_GDS ?= $(BUILD)/ifec_lane/6_final.gds
 
-$(TOP)/6_final.gds: $(TOP)/6_final.odb flow/gds.py $(LANE_GDS)
+TOP_GDS_COMMAND = $(PYTHON) flow/gds.py --def $(TOP)/6_final.def --tech $(KLAYOUT_TECH) \
+  --lef $(TECH_LEF) $(CELL_LEFS) $(LANE_LEF) --gds $(CELL_GDS) $(LANE_GDS) --allow-empty 'fake.*' --out $(TOP)/6_final.gds
+
+$(call stamp,$(TOP)/stamps/gds.sha,flow/gds.py,$(TOP_GDS_COMMAND))
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(LANE_GDS) $(TOP)/stamps/gds.sha
 	@echo "6_final.gds: $(TOP_LOGS)/6_final_gds.log"
-	@$(PYTHON) flow/gds.py --def $(TOP)/6_final.def --tech $(KLAYOUT_TECH) \
-	  --lef $(TECH_LEF) $(CELL_LEFS) $(LANE_LEF) --gds $(CELL_GDS) $(LANE_GDS) --allow-empty 'fake.*' \
-	  --out $@ > $(TOP_LOGS)/6_final_gds.log 2>&1 || { tail -n 30 $(TOP_LOGS)/6_final_gds.log; exit 1; }
+	@$(TOP_GDS_COMMAND) > $(TOP_LOGS)/6_final_gds.log 2>&1 || { tail -n 30 $(TOP_LOGS)/6_final_gds.log; exit 1; }
 
 # own floorplan check
 TOP_CHECKED ?= $(TOP)/3_place.odb
