@@ -33,12 +33,16 @@ CELL_MODEL_DIR = $(PLATFORM_DIR)/verilog/stdcell
 SCAN_CELLS = $(foreach group,INVBUF SIMPLE AO OA SEQ,$(foreach flavour,R L SL,$(SCANSIM)/cells/$(group)_$(flavour).v))
 SIM_MACROS = rtl/macros/ICGx1_ASAP7_75t_R.sv rtl/macros/fakeregfile_128x64.sv
 
-$(SCANSIM)/cells/%.v:
+# The copies are redone when the kit's folder or the edit below changes (flow/stamps.mk); the kit's model
+# files themselves are not hashed.
+scan_cell_edit = -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$(1)/g' -e '/^module ICGx1_ASAP7_75t_R\b/,/^endmodule/d'
+
+$(call stamp,$(SCANSIM)/stamps/cells.sha,,$(CELL_MODEL_DIR) sed $(value scan_cell_edit))
+$(SCANSIM)/cells/%.v: $(SCANSIM)/stamps/cells.sha
 	@mkdir -p $(@D)
 	@source=$$(ls $(CELL_MODEL_DIR)/asap7sc7p5t_$(word 1,$(subst _, ,$*))_RVT_*.v 2>/dev/null); \
 	  test $$(echo $$source | wc -w) -eq 1 || { echo "no single model file for $* in $(CELL_MODEL_DIR)"; exit 1; }; \
-	  sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$(word 2,$(subst _, ,$*))/g' -e '/^module ICGx1_ASAP7_75t_R\b/,/^endmodule/d' \
-	  $$source > $@
+	  sed $(call scan_cell_edit,$(word 2,$(subst _, ,$*))) $$source > $@
 
 # scan shift through every chain, at the chains' traced lengths
 TOP_SCAN_CHAINS ?=
