@@ -43,6 +43,7 @@ help:
 	@echo "make flat-timing targets   flat timing across both levels, and the targets the sign-off does not measure"
 	@echo "make handoff          GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff"
 	@echo "make signoff          rebuild both levels to GDS, run the sign-off on each and the project's own checks"
+	@echo "make stamps-test      show that stages are redone by the content of their inputs, not by dates"
 	@echo "make ci               model tests, bench checks, the flow through routing at both levels, proofs,"
 	@echo "                      simulations and flat timing on its netlists"
 	@echo "Variables: BUILD=$(BUILD) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)"
@@ -72,7 +73,7 @@ ci:
 	$(MAKE) ci-model
 	$(MAKE) -j2 ci-function ci-layout
 
-ci-model:
+ci-model: stamps-test
 	$(PYTHON) -m pytest model -q
 
 ci-function:

@@ -32,3 +32,7 @@ stamp_dry = $(if $(findstring n,$(firstword -$(MAKEFLAGS)))$(findstring q,$(firs
 .PHONY: FORCE
 FORCE:
 
+# touched sources redo nothing, changed content and settings redo the stages that use them
+.PHONY: stamps-test
+stamps-test:
+	bash tests/test_stamps.sh
