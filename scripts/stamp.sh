@@ -1,13 +1,7 @@
 #!/usr/bin/env bash
-# usage: STAMP_SETTINGS=... STAMP_SOURCES=... scripts/stamp.sh [--dry] STAMP
-#
-# Keeps the stamp of one stage (flow/stamps.mk): STAMP holds STAMP_SETTINGS (the command line the stage
-# runs) and the sha256 of each file in STAMP_SOURCES. It is rewritten only when that text changes, so its
-# date moves only on a change of content or settings, and the stage, which depends on it, is redone then
-# and only then. A missing source fails.
-#
-# --dry (make -n and -q) must change nothing for good: the stamp it rewrites is first kept as STAMP.keep,
-# with its date, and every later run puts it back before it compares.
+# A stage's stamp holds its command line and the sha256 of each source, and is rewritten only when that text
+# changes, so that make redoes the stage on a change of content, not of dates. A dry run (make -n or -q) keeps
+# the old stamp as STAMP.keep, which the next run puts back.
 set -euo pipefail
 
 dry=
