@@ -75,11 +75,11 @@ $(TOP)/3_place.odb: $(TOP)/3_1_stitch.odb $(TOP_SCRIPTS)/place.tcl $(TOP_HOOKS)
 	$(call top_step,3_place,$<,place.tcl)
 
 # clock trees, then repair against the propagated clocks
-$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(TOP_SCRIPTS)/cts.tcl $(TOP_SCRIPTS)/clock_lanes.tcl $(TOP_HOOKS)
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(TOP_SCRIPTS)/cts.tcl $(TOP_SCRIPTS)/clock_lanes.tcl $(TOP_SCRIPTS)/load.tcl $(TOP_HOOKS)
 	$(call top_step,4_cts,$<,cts.tcl,TOP_CLOCK_TREE=0)
 
 # global routing with repair, then the router
-$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb $(TOP_SCRIPTS)/grt.tcl $(TOP_SCRIPTS)/clock_lanes.tcl $(TOP_HOOKS)
+$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb $(TOP_SCRIPTS)/grt.tcl $(TOP_SCRIPTS)/clock_lanes.tcl $(TOP_SCRIPTS)/load.tcl $(TOP_HOOKS)
 	$(call top_step,5_1_grt,$<,grt.tcl,TOP_CLOCK_TREE=1)
 
 $(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb $(TOP_SCRIPTS)/route.tcl $(TOP_HOOKS)
@@ -87,7 +87,7 @@ $(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb $(TOP_SCRIPTS)/route.tcl $(TOP_HOOKS)
 	@cat $(TOP)/reports/5_2_route.violations.txt
 
 # fill, netlist and parasitics at both corners
-$(TOP)/6_final.odb: $(TOP)/5_2_route.odb $(TOP_SCRIPTS)/final.tcl $(TOP_SCRIPTS)/clock_lanes.tcl $(TOP_HOOKS)
+$(TOP)/6_final.odb: $(TOP)/5_2_route.odb $(TOP_SCRIPTS)/final.tcl $(TOP_SCRIPTS)/clock_lanes.tcl $(TOP_SCRIPTS)/load.tcl $(TOP_HOOKS)
 	$(call top_step,6_final,$<,final.tcl,TOP_CLOCK_TREE=1)
 
 # GDS: the top streamed from its DEF, with the kit's cells and the lane's own GDS
