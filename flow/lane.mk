@@ -62,7 +62,7 @@ $(LANE)/2_3_pdn.odb: $(LANE)/2_2_scan.odb $(LANE_SCRIPTS)/pdn.tcl $(LANE_SCRIPTS
 	$(call lane_step,2_3_pdn,$<,pdn.tcl)
 
 # placement
-$(LANE)/3_1_stitch.odb: $(LANE)/2_3_pdn.odb $(LANE_SCRIPTS)/stitch.tcl $(LANE_SCRIPTS)/load.tcl
+$(LANE)/3_1_stitch.odb: $(LANE)/2_3_pdn.odb $(LANE_SCRIPTS)/stitch.tcl $(LANE_SCRIPTS)/load.tcl flow/scan_chains.tcl
 	$(call lane_step,3_1_stitch,$<,stitch.tcl)
 
 $(LANE)/3_2_place.odb: $(LANE)/3_1_stitch.odb $(LANE_SCRIPTS)/place.tcl $(LANE_SCRIPTS)/load.tcl $(LANE_SDC) $(PNR_HOOKS)

@@ -68,7 +68,7 @@ $(TOP)/2_3_pdn.odb: $(TOP)/2_2_scan.odb $(TOP_SCRIPTS)/pdn.tcl
 	$(call top_step,2_3_pdn,$<,pdn.tcl)
 
 # chains stitched by place, then placement
-$(TOP)/3_1_stitch.odb: $(TOP)/2_3_pdn.odb $(TOP_SCRIPTS)/stitch.tcl
+$(TOP)/3_1_stitch.odb: $(TOP)/2_3_pdn.odb $(TOP_SCRIPTS)/stitch.tcl flow/scan_chains.tcl
 	$(call top_step,3_1_stitch,$<,stitch.tcl)
 
 $(TOP)/3_place.odb: $(TOP)/3_1_stitch.odb $(TOP_SCRIPTS)/place.tcl $(TOP_HOOKS)
