@@ -73,7 +73,7 @@ $(LANE)/2_3_pdn.odb: $(LANE)/2_2_scan.odb $(LANE)/stamps/2_3_pdn.sha
 	$(call lane_step,2_3_pdn,$<,pdn.tcl)
 
 # placement
-$(call lane_stamp,3_1_stitch,$(LANE)/2_3_pdn.odb,stitch.tcl,,$(LANE_SCRIPTS)/load.tcl)
+$(call lane_stamp,3_1_stitch,$(LANE)/2_3_pdn.odb,stitch.tcl,,flow/scan_chains.tcl)
 $(LANE)/3_1_stitch.odb: $(LANE)/2_3_pdn.odb $(LANE)/stamps/3_1_stitch.sha
 	$(call lane_step,3_1_stitch,$<,stitch.tcl)
 

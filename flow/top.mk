@@ -79,7 +79,7 @@ $(TOP)/2_3_pdn.odb: $(TOP)/2_2_scan.odb $(TOP)/stamps/2_3_pdn.sha
 	$(call top_step,2_3_pdn,$<,pdn.tcl)
 
 # chains stitched by place, then placement
-$(call top_stamp,3_1_stitch,$(TOP)/2_3_pdn.odb,stitch.tcl,,)
+$(call top_stamp,3_1_stitch,$(TOP)/2_3_pdn.odb,stitch.tcl,,flow/scan_chains.tcl)
 $(TOP)/3_1_stitch.odb: $(TOP)/2_3_pdn.odb $(TOP)/stamps/3_1_stitch.sha
 	$(call top_step,3_1_stitch,$<,stitch.tcl)
 
