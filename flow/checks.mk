@@ -62,6 +62,24 @@ flat-estimate:
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_session,$(mode),$(corner),$(FLAT)/estimate/ifec_lane.v,$(FLAT)/estimate/ifec_top.v,$(FLAT)/estimate/ifec_lane.spef,$(FLAT)/estimate/ifec_top.spef,$(FLAT)/estimate,flat-estimate)))
 	$(PYTHON) scripts/check_flat.py --prefix flat-estimate $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT)/estimate/$(mode)_$(corner).summary))
 
+# Hold buffers by class, with the clock skew of the paths that they serve. The final database is timed on its
+# own extraction, and earlier ones (HOLD_INPUT) on placement estimates.
+HOLD_INPUT ?= $(LANE)/6_final.odb
+HOLD_SPEF ?= $(if $(filter %/6_final.odb,$(HOLD_INPUT)),$(LANE)/6_final.spef)
+HOLD_DIR ?= $(LANE)/hold
+HOLD_THREADS ?= 4
+
+.PHONY: lane-hold-classes
+lane-hold-classes: THREADS = $(HOLD_THREADS)
+lane-hold-classes:
+	@mkdir -p $(HOLD_DIR)
+	@echo "hold classes: $(HOLD_DIR)/hold_classes.log"
+	@$(LANE_ENV) LIBS="$(LIBS_SS)" $(LANE_TREE_ENV) LANE_DIR=$(HOLD_DIR) LANE_INPUT=$(HOLD_INPUT) LANE_STEP=hold_classes \
+	  HOLD_SPEF=$(HOLD_SPEF) HOLD_LOGS=$(LANE_LOGS) $(if $(HOLD_CLASSES),HOLD_CLASSES="$(HOLD_CLASSES)") \
+	  $(PNR) scripts/hold_buffers.tcl > $(HOLD_DIR)/hold_classes.log 2>&1 \
+	  || { tail -n 20 $(HOLD_DIR)/hold_classes.log; exit 1; }
+	@cat $(HOLD_DIR)/reports/hold_classes.txt
+
 # targets that the sign-off command does not measure
 targets:
 	$(PYTHON) scripts/check_targets.py --lane-placed-def $(LANE_PLACED_DEF) --lane-def $(LANE_FINAL_DEF) --top-def $(TOP_FINAL_DEF) \
