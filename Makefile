@@ -41,7 +41,8 @@ help:
 	@echo "make lane-equiv top-equiv   prove the last netlist of each level equal to its RTL"
 	@echo "make lane-scan-sim top-scan-sim lane-xsim top-xsim   scan shift and four-state reset simulations"
 	@echo "make flat-timing targets   flat timing across both levels, and the targets the sign-off does not measure"
-	@echo "make handoff          GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff"
+	@echo "make handoff          GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff, with a"
+	@echo "                      manifest, after the views-check and views-cases checks; make pin-map for doc/pin_map.csv"
 	@echo "make signoff          rebuild both levels to GDS, run the sign-off on each and the project's own checks"
 	@echo "make ci               model tests, bench checks, the flow through routing at both levels, proofs,"
 	@echo "                      simulations and flat timing on its netlists"
@@ -91,14 +92,8 @@ ci-netlists:
 	  LANE_SCAN_DB=$(BUILD)/ifec_lane/6_final.odb TOP_SCAN_DB=$(BUILD)/ifec_top/6_final.odb
 	$(MAKE) -j1 flat-timing
 
-# hand-off views of both levels, gathered in one folder
-HANDOFF = $(BUILD)/handoff
-.PHONY: handoff
-handoff: lane-gds lane-abstract top-gds
-	@mkdir -p $(HANDOFF)/ifec_lane $(HANDOFF)/ifec_top
-	cp $(LANE)/6_final.gds $(LANE)/6_final.v $(LANE)/6_final.spef $(LANE_VIEWS) $(LANE_SDC) $(HANDOFF)/ifec_lane/
-	cp $(TOP)/6_final.gds $(TOP)/6_final.v $(TOP)/6_final.slow.spef $(TOP_SDC) $(HANDOFF)/ifec_top/
-	@ls -l $(HANDOFF)/ifec_lane $(HANDOFF)/ifec_top
+# hand-off views of both levels, their manifest and checks, and the pin map
+include flow/handoff.mk
 
 # sign-off: every level rebuilt to GDS and its views, the whole command on the lane and then on the top,
 # and the project's own scripts
