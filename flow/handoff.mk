@@ -29,27 +29,29 @@ HANDOFF_VIEWS = \
 handoff: lane-gds lane-abstract top-gds top-abstract
 	$(MAKE) views-check views-cases
 	rm -rf $(HANDOFF)
-	$(PYTHON) scripts/gather_views.py --out $(HANDOFF) --run $(HANDOFF_RUN) $(addprefix --view ,$(HANDOFF_VIEWS))
+	$(PYTHON) scripts/gather_views.py --out $(HANDOFF) --run "$(HANDOFF_RUN)" $(addprefix --view ,$(HANDOFF_VIEWS))
 	@cat $(HANDOFF)/manifest.txt
 
-# The check reads the lane's LEF, DEF and Liberty and the top's DEF and GDS. The cases are damaged copies of
+# The check reads the lane's LEF, DEF and Liberty and the top's DEF, GDS and LEF. The cases are damaged copies of
 # the same views, on each of which it must fail at the item named in the case, and the undamaged set must pass.
 VIEWS_LANE_LEF ?= $(LANE)/abstract/ifec_lane.lef
 VIEWS_LANE_DEF ?= $(LANE)/6_final.def
 VIEWS_LANE_LIBS ?= $(foreach corner,SS TT FF,$(LANE)/abstract/ifec_lane_$(corner).lib)
 VIEWS_TOP_DEF ?= $(TOP)/6_final.def
 VIEWS_TOP_GDS ?= $(TOP)/6_final.gds
+VIEWS_TOP_LEF ?= $(TOP_LEF)
 VIEWS_CASES ?= $(BUILD)/views_cases/handoff
 
 .PHONY: views-check views-cases views-snippets
 views-check:
 	$(PYTHON) scripts/check_views.py --lane-lef $(VIEWS_LANE_LEF) --lane-def $(VIEWS_LANE_DEF) \
-	  --lane-lib $(VIEWS_LANE_LIBS) --top-def $(VIEWS_TOP_DEF) --top-gds $(VIEWS_TOP_GDS)
+	  --lane-lib $(VIEWS_LANE_LIBS) --top-def $(VIEWS_TOP_DEF) --top-gds $(VIEWS_TOP_GDS) \
+	  $(if $(VIEWS_TOP_LEF),--top-lef $(VIEWS_TOP_LEF))
 
 views-cases:
 	$(PYTHON) tests/cases/make_views_cases.py --lane-lef $(VIEWS_LANE_LEF) --lane-def $(VIEWS_LANE_DEF) \
 	  --lane-lib $(VIEWS_LANE_LIBS) --top-def $(VIEWS_TOP_DEF) $(if $(VIEWS_TOP_GDS),--top-gds $(VIEWS_TOP_GDS)) \
-	  --out $(VIEWS_CASES)
+	  $(if $(VIEWS_TOP_LEF),--top-lef $(VIEWS_TOP_LEF)) --out $(VIEWS_CASES)
 	@$(PYTHON) scripts/check_views.py $$(cat $(VIEWS_CASES)/good/arguments) > $(VIEWS_CASES)/good/check.log \
 	  || { cat $(VIEWS_CASES)/good/check.log; echo "views-cases: the undamaged views fail"; exit 1; }
 	@echo "views-cases: good passes"
@@ -67,7 +69,7 @@ views-cases:
 views-snippets:
 	$(MAKE) views-cases VIEWS_LANE_LEF=tests/cases/views/ifec_lane.lef VIEWS_LANE_DEF=tests/cases/views/ifec_lane.def \
 	  VIEWS_LANE_LIBS=tests/cases/views/ifec_lane_TT.lib VIEWS_TOP_DEF=tests/cases/views/ifec_top.def VIEWS_TOP_GDS= \
-	  VIEWS_CASES=$(BUILD)/views_cases/snippets
+	  VIEWS_TOP_LEF=tests/cases/views/ifec_top.lef VIEWS_CASES=$(BUILD)/views_cases/snippets
 
 # pin map of the top, committed with the run that made its DEF
 PIN_MAP_DEF ?= $(TOP)/6_final.def
@@ -75,6 +77,6 @@ PIN_MAP_RUN ?= $(HANDOFF_RUN)
 
 .PHONY: pin-map
 pin-map:
-	$(PYTHON) scripts/pin_map.py --def $(PIN_MAP_DEF) --run $(PIN_MAP_RUN) --out doc/pin_map.csv \
+	$(PYTHON) scripts/pin_map.py --def $(PIN_MAP_DEF) --run "$(PIN_MAP_RUN)" --out doc/pin_map.csv \
 	  --summary $(BUILD)/pin_map_summary.rst
 	@cat $(BUILD)/pin_map_summary.rst

@@ -38,16 +38,16 @@ def box_text(box):
     return "(" + ", ".join(f"{value:.3f}" for value in box) + ")"
 
 
-def check_size(report, macro, design, tolerance):
+def check_size(report, macro, design, tolerance, item="lef-size"):
     die = design.die
     width, height = die[2] - die[0], die[3] - die[1]
     faults = []
     if not near(macro.size, (width, height), tolerance):
         faults.append(f"LEF SIZE {macro.size[0]:.3f} BY {macro.size[1]:.3f}, DEF DIEAREA {width:.3f} by {height:.3f} um")
-    report.item("lef-size", faults, f"{macro.size[0]:.3f} by {macro.size[1]:.3f} um")
+    report.item(item, faults, f"{macro.size[0]:.3f} by {macro.size[1]:.3f} um")
 
 
-def check_lef_def_pins(report, macro, design, tolerance):
+def check_lef_def_pins(report, macro, design, tolerance, item="lef-def-pins"):
     die = design.die
     outline = (0.0, 0.0, macro.size[0], macro.size[1])
     faults = []
@@ -74,7 +74,7 @@ def check_lef_def_pins(report, macro, design, tolerance):
             elif not near(lef_box, def_box, tolerance):
                 faults.append(f"{name} on {layer} at {box_text(lef_box)} in the LEF, {box_text(def_box)} in the DEF")
     signal = sum(1 for pin in macro.pins.values() if not pin.supply)
-    report.item("lef-def-pins", faults, f"{len(macro.pins)} LEF pins ({signal} signal), {len(design.pins)} DEF pins")
+    report.item(item, faults, f"{len(macro.pins)} LEF pins ({signal} signal), {len(design.pins)} DEF pins")
 
 
 def check_liberty_pins(report, macro, path, cell):
@@ -177,6 +177,7 @@ def main():
     parser.add_argument("--lane-lib", nargs="+", required=True)
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--top-gds", required=True)
+    parser.add_argument("--top-lef", help="the top's abstract, held to the top DEF as the lane's is to its own")
     parser.add_argument("--cell", default="ifec_lane")
     parser.add_argument("--orientations", default="R0 R0 MX MX", help="lane orientations from north to south")
     parser.add_argument("--tolerance", type=float, default=0.005, help="um")
@@ -195,11 +196,16 @@ def main():
             check_liberty_pins(report, macro, path, args.cell)
         top = read_def(args.top_def)
         check_top_lanes(report, lane, top, args.top_gds, args.cell, args.orientations.split(), args.tolerance)
+        if args.top_lef:
+            top_macro = read_lef_macro(args.top_lef, top.name)
+            check_size(report, top_macro, top, args.tolerance, "top-lef-size")
+            check_lef_def_pins(report, top_macro, top, args.tolerance, "top-lef-def-pins")
     except (ViewError, IndexError, ValueError, KeyError) as error:
         print(f"FAIL  read: {error}")
         print("check_views: FAIL")
         return 1
-    passed = report.failed == 0 and report.passed == 3 + len(args.lane_lib)
+    items = 3 + len(args.lane_lib) + (2 if args.top_lef else 0)
+    passed = report.failed == 0 and report.passed == items
     print(f"check_views: {report.passed} of {report.passed + report.failed} items agree")
     print("check_views: PASS" if passed else "check_views: FAIL")
     return 0 if passed else 1

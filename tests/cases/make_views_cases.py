@@ -20,15 +20,16 @@ KLAYOUT_ORIENTATIONS = {"N": (0, False), "W": (1, False), "S": (2, False), "E": 
 
 
 class Views:
-    def __init__(self, lane_lef, lane_def, lane_libs, top_def, top_gds):
+    def __init__(self, lane_lef, lane_def, lane_libs, top_def, top_gds, top_lef=None):
         self.lane_lef = Path(lane_lef).resolve()
         self.lane_def = Path(lane_def).resolve()
         self.lane_libs = [Path(path).resolve() for path in lane_libs]
         self.top_def = Path(top_def).resolve()
         self.top_gds = Path(top_gds).resolve()
+        self.top_lef = Path(top_lef).resolve() if top_lef else None
 
     def replaced(self, **changes):
-        views = Views(self.lane_lef, self.lane_def, self.lane_libs, self.top_def, self.top_gds)
+        views = Views(self.lane_lef, self.lane_def, self.lane_libs, self.top_def, self.top_gds, self.top_lef)
         for name, value in changes.items():
             setattr(views, name, value)
         return views
@@ -36,7 +37,7 @@ class Views:
     def arguments(self):
         return " ".join(["--lane-lef", str(self.lane_lef), "--lane-def", str(self.lane_def), "--lane-lib",
                          *[str(path) for path in self.lane_libs], "--top-def", str(self.top_def),
-                         "--top-gds", str(self.top_gds)])
+                         "--top-gds", str(self.top_gds), *(["--top-lef", str(self.top_lef)] if self.top_lef else [])])
 
 
 def placed_transform(outline, orientation, x, y):
@@ -159,6 +160,7 @@ def main():
     parser.add_argument("--lane-lib", nargs="+", required=True)
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--top-gds", help="the top's GDS; without it a small one is drawn from the top DEF")
+    parser.add_argument("--top-lef")
     parser.add_argument("--cell", default="ifec_lane")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -166,13 +168,19 @@ def main():
     out = Path(args.out).resolve()
     if out.exists():
         shutil.rmtree(out)
-    for name in ("good", "lef_layer", "lef_place", "lef_size", "lib_pin", "gds_orientation"):
+    names = ["good", "lef_layer", "lef_place", "lef_size", "lib_pin", "gds_orientation"]
+    if args.top_lef:
+        names.append("top_lef_layer")
+    for name in names:
         (out / name).mkdir(parents=True)
 
     try:
         views = Views(args.lane_lef, args.lane_def, args.lane_lib, args.top_def,
-                      args.top_gds or out / "good" / "ifec_top.gds")
-        for path in [views.lane_lef, views.lane_def, views.top_def, *views.lane_libs]:
+                      args.top_gds or out / "good" / "ifec_top.gds", args.top_lef)
+        inputs = [views.lane_lef, views.lane_def, views.top_def, *views.lane_libs]
+        if views.top_lef:
+            inputs.append(views.top_lef)
+        for path in inputs:
             if not path.is_file():
                 raise ViewError(f"{path}: no such file")
         if not args.top_gds:
@@ -198,6 +206,12 @@ def main():
         path = out / "gds_orientation" / views.top_gds.name
         note = damage_gds_orientation(views.top_gds, path, args.cell)
         write_case(out, "gds_orientation", "gds-def-lanes", views.replaced(top_gds=path), note)
+
+        if views.top_lef:
+            text, note = damage_lef_layer(views.top_lef.read_text())
+            path = out / "top_lef_layer" / views.top_lef.name
+            path.write_text(text)
+            write_case(out, "top_lef_layer", "top-lef-def-pins", views.replaced(top_lef=path), note)
     except (ViewError, OSError) as error:
         print(f"make_views_cases: {error}", file=sys.stderr)
         return 1
