@@ -2,41 +2,92 @@
 Hunedoara-IFEC integration notes
 ================================
 
-Hunedoara-IFEC is a hard block of about 320 x 344 um that decodes the four
-line lanes of the receive path. The equalizers abut its west edge and drive
-the soft bits of one lane each. The corrected symbols leave on the east edge
-toward the host-side gearbox, which sits across a channel. The register slave
-is AHB-Lite on the 500 MHz fabric clock. Ports, formats and registers are
-specified in the interface specification, and the exact pin coordinates are
-in the block's LEF view.
+Hunedoara-IFEC is a hard block that decodes the four line lanes of the receive
+path. In run top-10 (trial outline) it measures 320 x 344 um. The final
+outline has more rows in each lane and is therefore taller, so every
+coordinate below will move with it. The equalizers abut the west edge and
+drive the soft bits of one lane each. The corrected symbols leave on the east
+edge toward the host-side gearbox, which sits across a channel. The register
+slave is AHB-Lite on the 500 MHz fabric clock. Ports, formats and registers
+are specified in the interface specification.
 
 Pin map
 =======
 
 The four lanes are strips stacked north to south in the order lane 0, lane 1,
-spine, lane 2, lane 3. Lanes 2 and 3 are mirrored about the spine, and the
-bit order of their pins runs the other way along the edge.
+spine, lane 2, lane 3. Each strip is 300 um long and starts 4 um inside the
+west edge. Lanes 0 and 1 are placed R0, and lanes 2 and 3 are placed MX,
+mirrored about the spine.
 
-=============================  ============  ====================================================
-Pins                           Edge          Placement, north to south
-=============================  ============  ====================================================
-``soft0_*``                    west          lane 0 strip (y 267 to 342 um), ``soft0_data[639]``
-                                             down to ``[320]``, ``soft0_start``, ``soft0_valid``,
-                                             then ``[319]`` down to ``[0]``
-``soft1_*``                    west          lane 1 strip (y 187 to 262 um), same order as lane 0
-AHB, clocks, resets, scan      west          the spine's west end (y 157 to 187 um)
-``soft2_*``                    west          lane 2 strip (y 82 to 157 um), ``soft2_data[0]`` up
-                                             to ``[319]``, ``soft2_valid``, ``soft2_start``, then
-                                             ``[320]`` up to ``[639]``
-``soft3_*``                    west          lane 3 strip (y 2 to 77 um), same order as lane 2
-``sym0_*`` to ``sym3_*``       east          centred on the spine over about 62 um, port then
-                                             bit, ``sym0_data[0]`` to ``[159]``, ``sym0_valid``,
-                                             then ports 1, 2 and 3
-=============================  ============  ====================================================
+``doc/pin_map.csv`` lists every signal pin with its bus, lane, bit, edge,
+layer, place in um and the pitch to the previous pin of its bus along the
+edge. ``make pin-map`` writes it from the top's final DEF with
+``scripts/pin_map.py`` and prints the table below. Its first line names the
+run and the commit that it came from. The supply pins are left out of it and
+are described under Supply and package.
 
-The soft and symbol pins are on M4 and M6. The soft pins sit opposite the
-lane pins that they feed, 4 um away. Each lane's soft pins therefore face its own equalizer, and the
-equalizer's output order must match the reversed order of lanes 2 and 3.
+Every figure in the following table is from run top-10 (trial outline). The
+pitch column gives the commonest step along the edge and its range.
+
+======================  ====  ====  ======  ================================================  ============================  ==============
+Pins                    Lane  Edge  Layers  y (um)                                            Pitch (um)                    Bits ascend
+======================  ====  ====  ======  ================================================  ============================  ==============
+``soft0_data[639:0]``   0     west  M4 M6   267.276 to 341.868                                0.096 mostly, 0.000 to 0.288  south to north
+``soft0_start``         0     west  M4      304.620, between soft0_data[320] and soft0_valid  -                             -
+``soft0_valid``         0     west  M6      304.524, between soft0_start and soft0_data[319]  -                             -
+``soft1_data[639:0]``   1     west  M4 M6   187.212 to 261.804                                0.096 mostly, 0.000 to 0.288  south to north
+``soft1_start``         1     west  M4      224.556, between soft1_data[320] and soft1_valid  -                             -
+``soft1_valid``         1     west  M6      224.460, between soft1_start and soft1_data[319]  -                             -
+``soft2_data[639:0]``   2     west  M4 M6   82.092 to 156.684                                 0.096 mostly, 0.000 to 0.288  north to south
+``soft2_valid``         2     west  M6      119.436, between soft2_data[319] and soft2_start  -                             -
+``soft2_start``         2     west  M4      119.340, between soft2_valid and soft2_data[320]  -                             -
+``soft3_data[639:0]``   3     west  M4 M6   2.028 to 76.620                                   0.096 mostly, 0.000 to 0.288  north to south
+``soft3_valid``         3     west  M6      39.372, between soft3_data[319] and soft3_start   -                             -
+``soft3_start``         3     west  M4      39.276, between soft3_valid and soft3_data[320]   -                             -
+``sym0_data[159:0]``    -     east  M4 M6   187.596 to 202.860                                0.096                         north to south
+``sym0_valid``          -     east  M4      187.500, between sym0_data[159] and sym1_data[0]  -                             -
+``sym1_data[159:0]``    -     east  M4 M6   172.140 to 187.404                                0.096                         north to south
+``sym1_valid``          -     east  M6      172.044, between sym1_data[159] and sym2_data[0]  -                             -
+``sym2_data[159:0]``    -     east  M4 M6   156.684 to 171.948                                0.096                         north to south
+``sym2_valid``          -     east  M4      156.588, between sym2_data[159] and sym3_data[0]  -                             -
+``sym3_data[159:0]``    -     east  M4 M6   141.228 to 156.492                                0.096                         north to south
+``sym3_valid``          -     east  M6      141.132, next to sym3_data[159]                   -                             -
+other ports (167 pins)  -     west  M4      157.068 to 186.924                                -                             -
+======================  ====  ====  ======  ================================================  ============================  ==============
+
+Soft pins
+---------
+
+Each soft pin stands at the height and on the layer of the lane pin that it
+feeds, 4 um away, so each lane's soft pins face its own equalizer. In its own
+frame a lane has ``soft_data[0]`` at its south end and ``soft_data[639]`` at
+its north end, with ``soft_start`` and ``soft_valid`` between bits 320 and
+319. Lanes 0 and 1 keep that order: from north to south the pins run from
+``soft{k}_data[639]`` down to ``[320]``, then ``soft{k}_start``,
+``soft{k}_valid`` and ``[319]`` down to ``[0]``.
+
+Mirroring reverses the order along the edge for lanes 2 and 3. From north to
+south their pins run from ``soft{k}_data[0]`` up to ``[319]``, then
+``soft{k}_valid``, ``soft{k}_start`` and ``[320]`` up to ``[639]``. Bit 0 of
+lane 2 is therefore next to the spine, and bit 0 of lane 3 faces the channel
+between lanes 2 and 3. The equalizers of lanes 2 and 3 must drive their
+outputs in this reversed order.
+
+In run top-10 (trial outline), 397 of the 640 data pins of a lane are on M4
+and 243 on M6. Some M4 and M6 pins stand at the same height, which is why the
+least pitch along the edge is 0 um.
+
+Symbol and other pins
+---------------------
+
+The symbol pins are on the east edge, centred on the spine, and alternate
+between M4 and M6 at a pitch of 0.096 um. From north to south they run from
+``sym0_data[0]`` to ``sym0_data[159]`` and ``sym0_valid``, then the same for
+ports 1, 2 and 3. They leave the lane switch in the spine, so mirroring does
+not affect them. Output port k carries lane LANE_MAP[k], which is the
+identity after reset.
+
+The AHB, clock, reset, mode and scan pins are on M4 at the spine's west end.
 
 Soft input
 ==========
@@ -52,8 +103,8 @@ most 16 cycles. A run of k idle beats (k of 1 or more) allows up to 15 + k
 cycles. To keep within the latency limit of 18 cycles, the equalizer must
 not send more than three idle beats in a row. At the line's 96% duty an idle
 beat comes about once in 25 beats, and isolated idle beats keep the latency
-within 16 cycles.
-The input rate is 236.0 Gb/s against the line's 226.7 Gb/s.
+within 16 cycles. The input rate is 236.0 Gb/s against the line's
+226.7 Gb/s.
 
 Outputs
 =======
@@ -61,31 +112,74 @@ Outputs
 Each output port gives one 160-bit beat of 16 RS symbols per cycle with
 ``sym{k}_valid`` high and has no ready signal. The gearbox side must take
 each beat. Data is zero while valid is low. At full input rate a port carries
-15 beats in 16 cycles. Port k carries lane LANE_MAP[k], identity after
-reset.
+15 beats in 16 cycles.
 
 Clocks and port timing
 ======================
 
-``core_clk`` (1.475 GHz) and ``hclk`` (500 MHz) are asynchronous. Both enter
-at the spine's west end. In scan shift both run at 200 MHz.
+``core_clk`` and ``hclk`` are asynchronous. Both enter at the spine's west
+end. The clock uncertainty is 20 ps for setup and 8 ps for hold on both
+clocks in both modes.
 
-===========================  ==========================  ==================
-Ports                        Budget at the block's pins  Clock
-===========================  ==========================  ==================
-``soft*``                    240 ps input delay          ``core_clk``
-``sym*``                     305 ps output delay         ``core_clk``
-AHB ports and ``hresetn``    1.1 ns input and output     ``hclk``
-===========================  ==========================  ==================
+============  ====================  ==================  ==============================================
+Clock         func                  shift               Logic
+============  ====================  ==================  ==============================================
+``core_clk``  678 ps (1.475 GHz)    5.0 ns (200 MHz)    lanes, switch, counters, core side of crossings
+``hclk``      2.0 ns (500 MHz)      5.0 ns (200 MHz)    slave, ring, register bank, hclk side of crossings
+============  ====================  ==================  ==============================================
 
-Each budget counts from the mean clock arrival at the block's port registers.
-These are the lanes' input registers for ``soft*``, the switch registers for
-``sym*`` and the slave's registers for AHB. The block's own clock tree
-balances its port registers with each other. The chip's clock tree must
-balance them with the equalizers' launch registers and the gearbox's capture
-registers, so the block's insertion delay is not taken from the budgets. The
-minimum input delay is 0 ps, and hold at the soft inputs is fixed inside the
-block.
+The budgets below are the delays that the block leaves outside its pins.
+
+==================================  ========  ============================  ============================  =======
+Ports                               Clock     Max, func                     Max, shift                    Min
+==================================  ========  ============================  ============================  =======
+``soft*`` (input)                   core_clk  240 ps                        240 ps                        0 ps
+``sym*`` (output)                   core_clk  305 ps                        305 ps                        0 ps
+AHB inputs and ``hresetn``          hclk      1.1 ns                        1.1 ns                        0 ps
+AHB outputs                         hclk      1.1 ns                        1.1 ns                        0 ps
+``scan_in``, ``scan_out`` except 1  core_clk  135.6 ps                      1.0 ns                        0 ps
+``scan_in[1]``, ``scan_out[1]``     hclk      400 ps                        1.0 ns                        0 ps
+``core_rst_n`` (input)              none      678 ps to the synchroniser    678 ps to the first stage     no hold
+==================================  ========  ============================  ============================  =======
+
+The scan budgets are a fifth of the chain's clock period, since the
+specification sets none. ``scan_en`` and ``test_mode`` are constant within a
+mode and have no budget.
+
+Reference edge
+--------------
+
+Every budget counts from the mean clock arrival at the block's registers,
+which is how the sign-off reads the constraints. The SDC takes as reference
+the register whose arrival lies nearest the mean of its clock (by
+``at_mean_arrival``), and the block's insertion delay therefore does not come
+out of the budgets. The top's tree gives each lane's clock pin the lane's own
+insertion delay, so the lanes' input and output registers see the same mean
+arrival as the top's switch registers. In run flat-03 the switch registers'
+mean arrival was 370.2 ps after the ``core_clk`` pin at SS and 220.2 ps at
+FF. The lanes' output registers arrived 7 to 10 ps later at SS and 6 to 10 ps
+later at FF (without derates), inside the 30 ps that the lane's output
+budgets carry for skew.
+
+What the neighbours must meet
+-----------------------------
+
+The chip's clock tree must balance the equalizers' launch registers and the
+gearbox's capture registers with that mean arrival. Any skew that remains
+comes out of the neighbour's share of the budget.
+
+- An equalizer output must reach its soft pin within 240 ps after the
+  reference edge and must not change at the pin before the reference edge.
+  The block fixes hold at the soft inputs inside.
+- A symbol output is valid at the east pin from 353 ps after the reference
+  edge (678 ps less 305 ps and the 20 ps uncertainty), and it does not change
+  before the reference edge. The gearbox's wire and setup must fit into
+  305 ps, and its hold must be met with data that changes no earlier than
+  the reference edge.
+- The AHB master sees the slave's registers the same way on ``hclk``, with
+  1.1 ns on each side.
+- ``core_rst_n`` has no clock outside the block. Only its wire to the reset
+  synchroniser is bounded, and it may be asserted and released at any time.
 
 Resets and bring-up
 ===================
@@ -95,8 +189,15 @@ block. ``hresetn`` follows AHB-Lite and must be released synchronously to
 ``hclk``. Both clocks must run at their rates during each reset and for the
 rest of bring-up.
 
-1. Assert ``core_rst_n`` for at least 32 ``core_clk`` cycles and ``hresetn``
-   for at least 16 ``hclk`` cycles, alone or together.
+==============  ===================================  ============================
+Reset           Minimum length                       Clocks during the reset
+==============  ===================================  ============================
+``core_rst_n``  32 ``core_clk`` cycles (21.7 ns)     both at their rates
+``hresetn``     16 ``hclk`` cycles (32 ns)           both at their rates
+==============  ===================================  ============================
+
+1. Assert ``core_rst_n`` and ``hresetn`` for at least their minimum lengths,
+   alone or together.
 2. Release them in either order. After the release of ``hresetn`` the block
    sends its reset configuration to the core by itself.
 3. Start soft beats, with ``soft{k}_start`` on the first, from the 64th
@@ -109,23 +210,119 @@ A core reset alone stops the outputs and keeps the written configuration,
 which the block sends again when the reset ends. A register reset alone
 returns the configuration to its reset values, while traffic goes on.
 
-Package
-=======
-
-The block is fed on M9 from flip-chip bumps on a 40 um grid for each rail,
-each bump fed across its pad. This grid is the block's requirement on the
-package. The static drop is shared as 2.0% at the top and 1.0% inside each
-lane, within 3% per rail. The estimated power is 55 to 70 mW a lane and 2.1
-to 2.7 W/mm2 over the die, about 64 bumps and up to about 7 mA per bump per
-rail (estimates until sign-off).
-
 Scan
 ====
 
-The block has 34 scan chains on ``scan_in[33:0]`` and ``scan_out[33:0]``, at
-the spine's west end. Chain 0 is the top's ``core_clk`` chain, chain 1 its
-``hclk`` chain, and chain 2 + 8 x lane + c is chain c of that lane. The
-longest chain holds about 1,900 flops (estimate). In shift mode ``scan_en``
-and ``test_mode`` are both 1 and both clocks run at 200 MHz. ``test_mode``
-bypasses the core reset synchroniser, and ``core_rst_n`` then acts directly.
-In functional mode both are 0.
+The block has 34 scan chains on ``scan_in[33:0]`` and ``scan_out[33:0]`` at
+the spine's west end. Two are the top's own, and the other 32 pass through
+the top to the lanes' ``scan_in[7:0]`` and ``scan_out[7:0]``. Every chain is
+stitched in place order after placement, and a chain of odd length ends in an
+inverter, so that ``scan_out`` repeats ``scan_in`` after as many shift cycles
+as the chain holds flops.
+
+=====================  ===================  ==========  ======================  ==================================
+Scan bit               Chain                Clock       Flops                   Source
+=====================  ===================  ==========  ======================  ==================================
+0                      top                  core_clk    1,855                   run top-06
+1                      top                  hclk        761                     run top-06
+2 + 8 x lane + c       chain c of the lane  core_clk    1,881 or 1,882          15,053 flops of run lane-04 in
+                                                                                eighths (1,881 for c = 0, 2, 5)
+=====================  ===================  ==========  ======================  ==================================
+
+The chain lengths follow from the flop counts and the stitching, not from
+the outline. A full load therefore takes 1,882 shift cycles, 9.41 us at
+200 MHz. In shift mode ``scan_en`` and ``test_mode`` are both 1 and both
+clocks run at 200 MHz. ``test_mode`` bypasses the core reset synchroniser,
+and ``core_rst_n`` then acts directly. In functional mode both are 0.
+
+Supply and package
+==================
+
+The block is fed on M9 from flip-chip bumps on a 40 um grid for each rail.
+Each bump column is a group of three M9 straps 6 um apart that the bump's
+16 um pad spans. In the block's frame the VDD bumps stand at
+x = 10 + 40i um, y = 22 + 40j um and the VSS bumps at x = 30 + 40i um,
+y = 42 + 40j um. On the 320 x 344 um die of run top-10 (trial outline) that
+gives 72 VDD and 64 VSS bumps. This grid is the block's requirement on the
+package. ``signoff/ifec_top.bumps.toml`` holds the feed points of the drop
+analysis for that die and is written by ``scripts/bump_sources.py``.
+
+The static drop of 3% per rail is shared between the levels, because their
+drops add.
+
+===========  ======================  ==========================  =============
+Level        Share                   Static drop                 Run
+===========  ======================  ==========================  =============
+lane         1.0%                    0.60% (worst rail)          lane-07
+top          2.0%                    VDD 1.47%, VSS 1.65%        top-10
+both         3.0%                    VDD 2.07%, VSS 2.25%        lane-07, top-10
+===========  ======================  ==========================  =============
+
+Run top-10 gives 449 mW for the block at the typical corner (0.7 V), with
+each lane at the 110 mW of its own run, lane-07. That is about 0.64 A on each
+rail, or about 9 mA a VDD bump and 10 mA a VSS bump if the bumps share it
+evenly.
+
+Hand-off views
+==============
+
+``make handoff`` gathers the views of both levels into ``build/handoff`` and
+writes ``manifest.txt`` beside them. The manifest gives each file's level,
+kind, corner or mode, sha256, size and source, the commit of the checkout
+(and whether its tree was dirty) and the run that made the views, which
+``HANDOFF_RUN`` names. None of these files is committed.
+
+=============================  ============  ===================================================================
+File                           Corner, mode  Contents
+=============================  ============  ===================================================================
+``ifec_top/ifec_top.gds``      -             the merged top: its own cells and the four lane instances, each
+                                             with the lane's GDS
+``ifec_top/ifec_top.lef``      -             abstract of the top, with obstructions over every layer that it
+                                             uses (M1 to M9)
+``ifec_top/ifec_top.v``        -             routed gate netlist, with ``ifec_lane`` as a black box
+``ifec_top/ifec_top.*.spef``   slow, fast    parasitics of the top's nets, one extraction written for each
+                                             corner
+``ifec_top/ifec_top.*.sdc``    func, shift   the top's constraints, one file per mode
+``ifec_lane/ifec_lane.gds``    -             the routed lane
+``ifec_lane/ifec_lane.lef``    -             abstract of the lane, as the top places it
+``ifec_lane/ifec_lane_*.lib``  SS, TT, FF    timing model of the routed lane on its extracted parasitics
+                                             (estimates, see below)
+``ifec_lane/ifec_lane.v``      -             routed gate netlist
+``ifec_lane/ifec_lane.spef``   slow, fast    parasitics of the lane, for each of the four instances
+``ifec_lane/ifec_lane.*.sdc``  func, shift   the lane's constraints, one file per mode
+=============================  ============  ===================================================================
+
+The kit has one set of extraction rules, so one extraction serves both
+corners at each level. The register files (``fakeregfile_128x64``) have no
+layout in the kit and are streamed empty in both GDS files, as the stock flow
+leaves them. The netlists leave out fillers and taps.
+
+The lane's Liberty views are estimates. The register file has a typical
+Liberty only, which stands in at SS and FF when the views are written, and
+the views carry no derate. The lane's own sign-off derates the register
+file's delays 10% either way instead. The LEF abstracts hold geometry only
+and do not rest on any timing view.
+
+Each SDC is a copy of the committed constraints with ``SIGNOFF_MODE`` set in
+its first line. The committed files take the mode from the Tcl variable
+``SIGNOFF_MODE``, then from the environment variable of that name, and
+default to ``func``. Both source ``/opt/signoff/sdc.tcl`` from the sign-off
+installation, whose ``at_mean_arrival`` picks the reference register from the
+layout that the constraints are read with. A reader without that file needs
+its own way to refer the budgets to the mean arrival.
+
+Before it gathers the views, ``make handoff`` runs two checks of them against
+each other. ``make views-check`` (``scripts/check_views.py``) holds the
+lane's LEF to the lane's DEF (pin names, layers, sides and places within
+5 nm, and the size against the die), the pins and bus bits of each Liberty
+view to the LEF pins both ways, the top's LEF to the top's DEF in the same
+way, and the ``ifec_lane`` instances in the top GDS to the components of the
+top DEF (place, and orientation R0, R0, MX, MX from north to south). Any view
+that cannot be read, or a section that is missing, fails the check.
+``make views-cases`` writes damaged copies of the same views
+(``tests/cases/make_views_cases.py``) and requires the check to fail on each
+at the item that was damaged. On the trial views of run top-10 (trial
+outline), with a top abstract written from their DEF by the same command as
+the flow's, every item agreed, and all six damaged copies failed at their
+items. ``make views-snippets`` runs the same cases on the small hand-written
+views in ``tests/cases/views``.
