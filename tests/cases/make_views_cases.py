@@ -2,7 +2,6 @@
 """Writes damaged copies of the hand-off views, on each of which scripts/check_views.py must fail."""
 
 import argparse
-import os
 import re
 import shutil
 import sys
