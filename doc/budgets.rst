@@ -35,10 +35,11 @@ Ports                                                   Kind    Min (ps)   Max (
 Scan shift mode
 ---------------
 
-In ``shift`` the clock has 5.0 ns and ``scan_en`` is held at 1, which also opens every clock gate. All data
-ports carry 1,000 ps (a fifth of the period) in both directions, with a minimum of 0. No port is
-functional in this mode, and the only paths that matter are the chains' ends, which the top routes from
-the spine through the channels.
+In ``shift`` the clock has 5.0 ns. All data ports carry 1,000 ps (a fifth of the period) in both
+directions, with a minimum of 0, and so does ``scan_en``, which is a timed input in this mode. Its tree to
+every scan flop's SE pin and every clock gate's test pin is therefore checked against the scan budget, with
+the functional paths as well, since a free ``scan_en`` selects either input of each scan flop. The paths
+that matter are the chains' ends and ``scan_en``, which the top routes from the spine through the channels.
 
 Drivers and loads
 -----------------
@@ -93,6 +94,12 @@ Minimum delays
     Each input's minimum is the top's (0 ps at the pins), since the wire only adds delay. Each output's
     minimum is 0 ps. The shortest top path from a lane output to a switch register (wire and a gate
     level, about 25 ps at FF) exceeds the switch register's hold time, so 0 ps is the tighter bound.
+
+Outline
+    The budgets were derived on the 278-row outline. The outline fixed at RTL freeze has 285 rows, 1.89 um
+    more height for each lane, which lengthens the longest reset path (round lane 1 to lane 0) and the
+    longest symbol path (from lane 0) by under 4 um, under 2 ps of repeated wire. The pins keep their
+    edges and order, and the budgets stand as derived.
 
 Figures
 -------
