@@ -84,7 +84,7 @@ $(LANE)/3_2_place.odb: $(LANE)/3_1_stitch.odb $(LANE)/stamps/3_2_place.sha
 # clock tree and routing, with hold repaired at FF
 LANE_TREE_ENV = LIBS_FAST="$(LIBS_FF)" LANE_CLOCK_TREE=1
 
-$(call lane_stamp,4_cts,$(LANE)/3_2_place.odb,cts.tcl,LIBS_FAST="$(LIBS_FF)",$(LANE_SCRIPTS)/load.tcl $(LANE_SDC))
+$(call lane_stamp,4_cts,$(LANE)/3_2_place.odb,cts.tcl,LIBS_FAST="$(LIBS_FF)",flow/scan_chains.tcl)
 $(LANE)/4_cts.odb: $(LANE)/3_2_place.odb $(LANE)/stamps/4_cts.sha
 	$(call lane_step,4_cts,$<,cts.tcl,LIBS_FAST="$(LIBS_FF)")
 

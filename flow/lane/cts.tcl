@@ -14,6 +14,10 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
     -max_skew 20 -max_slew 45 {*}$tree_options
 set_propagated_clock [all_clocks]
 
+# chains again, leaf by leaf
+source [file join [file dirname [info script]] .. scan_chains.tcl]
+puts "restitch: [restitch_by_leaf $block] scan inputs moved"
+
 # Port budgets now count from the registers' mean clock arrival, which the SDC takes from the tree.
 set ::clock_tree_built 1
 read_sdc $env(LANE_SDC)
