@@ -101,7 +101,9 @@ include flow/handoff.mk
 # sign-off: every level rebuilt to GDS and its views, the whole command on the lane and then on the top,
 # and the project's own scripts
 .PHONY: signoff
+SIGNOFF_FLAGS ?= --record
+
 signoff: ci-layout
-	$(SIGNOFF) run signoff/ifec_lane.toml -j 4
-	$(SIGNOFF) run signoff/ifec_top.toml -j 4
+	$(SIGNOFF) run signoff/ifec_lane.toml -j 4 $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/ifec_top.toml -j 4 $(SIGNOFF_FLAGS)
 	$(MAKE) targets wells

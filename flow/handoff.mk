@@ -7,7 +7,8 @@ TOP_LEF = $(TOP)/abstract/ifec_top.lef
 .PHONY: top-abstract
 top-abstract: $(TOP_LEF)
 
-$(TOP_LEF): $(TOP)/6_final.odb $(TOP_SCRIPTS)/abstract.tcl
+$(call top_stamp,abstract_lef,$(TOP)/6_final.odb,abstract.tcl)
+$(TOP_LEF): $(TOP)/6_final.odb $(TOP)/stamps/abstract_lef.sha
 	@mkdir -p $(TOP)/abstract
 	$(call top_step,abstract_lef,$<,abstract.tcl)
 
