@@ -34,6 +34,7 @@ help:
 	@echo "make lane-early       sign-off's early check on the placed lane"
 	@echo "make lane-abstract    LEF abstract and SS, TT and FF timing views"
 	@echo "make lane-picture     picture of the placed lane"
+	@echo "make picture          pictures of both routed levels in build/pictures, for runs/"
 	@echo "make lane-clean       remove build/ifec_lane"
 	@echo "make lane-cts lane-grt lane-route lane-final lane-gds   clock tree, routing, fill and extraction, GDS"
 	@echo "make top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds top-check top-early"
@@ -94,6 +95,13 @@ ci-netlists:
 	$(MAKE) -j1 lane-xsim top-xsim lane-xsim-netlist top-xsim-netlist \
 	  LANE_SCAN_DB=$(BUILD)/ifec_lane/6_final.odb TOP_SCAN_DB=$(BUILD)/ifec_top/6_final.odb
 	$(MAKE) -j1 flat-timing
+
+# pictures of both routed levels, for the run records
+.PHONY: picture
+picture:
+	$(MAKE) lane-picture LANE_PICTURE_DEF=$(LANE)/6_final.def LANE_PICTURE=$(BUILD)/pictures/ifec_lane-routed.png \
+	  LANE_PICTURE_WIDTH=1600
+	$(MAKE) top-picture TOP_PICTURE_DEF=$(TOP)/6_final.def TOP_PICTURE=$(BUILD)/pictures/ifec_top-routed.png
 
 # hand-off views of both levels, their manifest and checks, and the pin map
 include flow/handoff.mk

@@ -147,9 +147,13 @@ $(LANE)/abstract/ifec_lane_%.lib: $(LANE_VIEW_SOURCE) $(LANE_VIEW_SPEF) $(LANE)/
 	  || { tail -n 30 $(LANE_LOGS)/abstract_$*.log; exit 1; }
 
 # picture
-lane-picture: $(LANE)/3_2_place.def
-	@mkdir -p $(LANE)/pictures
-	LANE_DEF=$< LANE_IMAGE=$(LANE)/pictures/3_2_place.png TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" SRAM_LEF=$(SRAM_LEF) \
+LANE_PICTURE_DEF ?= $(LANE)/3_2_place.def
+LANE_PICTURE_WIDTH ?= 3000
+LANE_PICTURE ?= $(LANE)/pictures/$(basename $(notdir $(LANE_PICTURE_DEF))).png
+lane-picture:
+	@test -f $(LANE_PICTURE_DEF) || { echo "$(LANE_PICTURE_DEF) is not built"; exit 1; }
+	@mkdir -p $(dir $(LANE_PICTURE))
+	LANE_DEF=$(LANE_PICTURE_DEF) LANE_IMAGE=$(LANE_PICTURE) LANE_IMAGE_WIDTH=$(LANE_PICTURE_WIDTH) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" SRAM_LEF=$(SRAM_LEF) \
 	  $(DRAW) $(LANE_SCRIPTS)/picture.tcl > $(LANE_LOGS)/picture.log 2>&1 || { tail -n 20 $(LANE_LOGS)/picture.log; exit 1; }
 
 lane-clean:

@@ -129,9 +129,12 @@ top-early: $(TOP)/3_place.def
 	$(SIGNOFF) run signoff/ifec_top.toml --early $(TOP)/3_place.def
 
 # picture
-top-picture: $(TOP)/3_place.def
-	@mkdir -p $(TOP)/pictures
-	TOP_DEF=$< TOP_IMAGE=$(TOP)/pictures/3_place.png TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" LANE_LEF=$(LANE_LEF) \
+TOP_PICTURE_DEF ?= $(TOP)/3_place.def
+TOP_PICTURE ?= $(TOP)/pictures/$(basename $(notdir $(TOP_PICTURE_DEF))).png
+top-picture:
+	@test -f $(TOP_PICTURE_DEF) || { echo "$(TOP_PICTURE_DEF) is not built"; exit 1; }
+	@mkdir -p $(dir $(TOP_PICTURE))
+	TOP_DEF=$(TOP_PICTURE_DEF) TOP_IMAGE=$(TOP_PICTURE) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" LANE_LEF=$(LANE_LEF) \
 	  $(DRAW) $(TOP_SCRIPTS)/picture.tcl > $(TOP_LOGS)/picture.log 2>&1 || { tail -n 20 $(TOP_LOGS)/picture.log; exit 1; }
 
 top-clean:
