@@ -84,15 +84,18 @@ set_output_delay {*}$bus_outside -max [expr {$bus_period / 5.0}] [get_ports {sca
 set_output_delay {*}$bus_outside -min 0 [get_ports {scan_out[1]}]
 
 # scan_en feeds the flops and clock gates of both clocks, so it is timed against each. Each of its two delays
-# holds for its own clock's registers only: the other clock's registers are timed by their own delay, so the
-# paths from one clock's delay to the other clock's registers are cut.
+# holds for its own clock's registers, whose own delay times them. scan_en is static while the chains shift,
+# so its paths from one clock's delay to the other clock's registers are bounded by the shift period, not by
+# the functional crossing bound below.
 if {$mode eq "shift"} {
     set_input_delay {*}$core_outside -max [expr {$core_period / 5.0}] [get_ports scan_en]
     set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
     set_input_delay {*}$bus_outside -max [expr {$bus_period / 5.0}] -add_delay [get_ports scan_en]
     set_input_delay {*}$bus_outside -min 0 -add_delay [get_ports scan_en]
-    set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks hclk]
-    set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks core_clk]
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -through [get_ports scan_en] \
+        -to [get_clocks hclk]
+    set_max_delay $bus_period -ignore_clock_latency -from [get_clocks hclk] -through [get_ports scan_en] \
+        -to [get_clocks core_clk]
 }
 
 # asynchronous core reset

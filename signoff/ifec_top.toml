@@ -45,6 +45,11 @@ name = ["scan_out*"]
 output_pct = [0, 20]
 
 [[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_pct = [0, 20]
+
+[[timing.port]]
 name = ["soft*"]
 modes = ["shift"]
 input_ns = [0.0, 0.240]
