@@ -44,7 +44,14 @@ constant. The first such run failed::
     fail setup/shift/TT: -1.244 ns (at least 0), scan_en to u_register_bank.holding[203]$_SDFF_PP0_/SE; 2633 of 10512 endpoints miss
 
 The delay stated against ``core_clk`` reached the hclk registers under the 678 ps crossing bound. Each
-of the two delays holds for its own clock's registers, so the paths from one clock's delay to the other
-clock's registers are now cut, with the reason in the constraints. The top's slack check then passed all
-36 items (``--only slack,exceptions,constrained,sdc``). In the lane ``scan_en`` is timed against
-``core_clk`` alone, and its slack check passed in both modes (``lane-08``).
+of the two delays holds for its own clock's registers. Cut with false paths, the paths from one clock's
+delay to the other clock's registers passed slack but failed the constrained check as unbounded
+crossings (762 and 1,871 endpoints), and the sdc check asked for a budget for ``scan_en``::
+
+    fail crossings/shift: core_clk to hclk: no bound on the paths to u_ahb_regs.hrdata[0]$_SDFFE_PP0P_/SE, ... and 760 more
+    fail input_delay/shift: scan_en: no [[timing.port]] gives input_ns (the SDC has [0, 1] ns ...)
+
+Those paths are now bounded by the shift period (``scan_en`` is static while the chains shift), with the
+reason in the constraints, and the top's configuration gives ``scan_en`` a fifth of the period in shift
+mode. The early check then passes exceptions, constrained and sdc. In the lane ``scan_en`` is timed
+against ``core_clk`` alone, and its slack check passed in both modes (``lane-08``).
