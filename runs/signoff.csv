@@ -3,32 +3,32 @@ ifec_lane,bench_latency_cycles,15
 ifec_lane,bench_latency_duty_cycles,15
 ifec_lane,bench_latency_idle_run_cycles,18
 ifec_lane,bench_throughput_gbps,235.99
-ifec_lane,cell_area_um2,12939.8
-ifec_lane,core_area_um2,22353.8
-ifec_lane,die_area_um2,22518
+ifec_lane,cell_area_um2,12859.3
+ifec_lane,core_area_um2,22920.7
+ifec_lane,die_area_um2,23085
 ifec_lane,excepted_endpoints,0
 ifec_lane,exceptions,1
-ifec_lane,hold_slack_ns,0.009929
+ifec_lane,hold_slack_ns,0.009712
 ifec_lane,period_ns,0.678
-ifec_lane,power_mw,110.261
-ifec_lane,setup_slack_ns,0.02223
+ifec_lane,power_mw,111.216
+ifec_lane,setup_slack_ns,0.018635
 ifec_lane,synth_cells,69223
-ifec_lane,timed_endpoints,60556
-ifec_lane,wire_length_um,672295
+ifec_lane,timed_endpoints,75613
+ifec_lane,wire_length_um,732403
 ifec_top,bench_cycles,3524
 ifec_top,bench_latency_cycles,16
 ifec_top,bench_latency_duty_cycles,17
 ifec_top,bench_throughput_gbps,235.988
-ifec_top,cell_area_um2,1946.97
-ifec_top,core_area_um2,110056
-ifec_top,die_area_um2,110080
-ifec_top,excepted_endpoints,5978
-ifec_top,exceptions,10
-ifec_top,hold_slack_ns,0.010025
-ifec_top,max_delays_ns,0.678
+ifec_top,cell_area_um2,2000.97
+ifec_top,core_area_um2,112475
+ifec_top,die_area_um2,112499
+ifec_top,excepted_endpoints,13877
+ifec_top,exceptions,11
+ifec_top,hold_slack_ns,0.00823
+ifec_top,max_delays_ns,5.678
 ifec_top,period_ns,0.678
 ifec_top,power_mw,449.348
-ifec_top,setup_slack_ns,0.021209
-ifec_top,synth_cells,9136
-ifec_top,timed_endpoints,17183
-ifec_top,wire_length_um,164688
+ifec_top,setup_slack_ns,0.018276
+ifec_top,synth_cells,9112
+ifec_top,timed_endpoints,19816
+ifec_top,wire_length_um,168521
