@@ -3,9 +3,8 @@ Hunedoara-IFEC integration notes
 ================================
 
 Hunedoara-IFEC is a hard block that decodes the four line lanes of the receive
-path. In run top-10 (trial outline) it measures 320 x 344 um. The final
-outline has more rows in each lane and is therefore taller, so every
-coordinate below will move with it. The equalizers abut the west edge and
+path. It measures 320 x 351.56 um (run top-12, the layout of release 1.0).
+The equalizers abut the west edge and
 drive the soft bits of one lane each. The corrected symbols leave on the east
 edge toward the host-side gearbox, which sits across a channel. The register
 slave is AHB-Lite on the 500 MHz fabric clock. Ports, formats and registers
@@ -26,33 +25,33 @@ edge. ``make pin-map`` writes it from the top's final DEF with
 run and the commit that it came from. The supply pins are left out of it and
 are described under Supply and package.
 
-Every figure in the following table is from run top-10 (trial outline). The
+Every figure in the following table is from run top-12. The
 pitch column gives the commonest step along the edge and its range.
 
 ======================  ====  ====  ======  ================================================  ============================  ==============
 Pins                    Lane  Edge  Layers  y (um)                                            Pitch (um)                    Bits ascend
 ======================  ====  ====  ======  ================================================  ============================  ==============
-``soft0_data[639:0]``   0     west  M4 M6   267.276 to 341.868                                0.096 mostly, 0.000 to 0.288  south to north
-``soft0_start``         0     west  M4      304.620, between soft0_data[320] and soft0_valid  -                             -
-``soft0_valid``         0     west  M6      304.524, between soft0_start and soft0_data[319]  -                             -
-``soft1_data[639:0]``   1     west  M4 M6   187.212 to 261.804                                0.096 mostly, 0.000 to 0.288  south to north
-``soft1_start``         1     west  M4      224.556, between soft1_data[320] and soft1_valid  -                             -
-``soft1_valid``         1     west  M6      224.460, between soft1_start and soft1_data[319]  -                             -
-``soft2_data[639:0]``   2     west  M4 M6   82.092 to 156.684                                 0.096 mostly, 0.000 to 0.288  north to south
-``soft2_valid``         2     west  M6      119.436, between soft2_data[319] and soft2_start  -                             -
-``soft2_start``         2     west  M4      119.340, between soft2_valid and soft2_data[320]  -                             -
-``soft3_data[639:0]``   3     west  M4 M6   2.028 to 76.620                                   0.096 mostly, 0.000 to 0.288  north to south
-``soft3_valid``         3     west  M6      39.372, between soft3_data[319] and soft3_start   -                             -
-``soft3_start``         3     west  M4      39.276, between soft3_valid and soft3_data[320]   -                             -
-``sym0_data[159:0]``    -     east  M4 M6   187.596 to 202.860                                0.096                         north to south
-``sym0_valid``          -     east  M4      187.500, between sym0_data[159] and sym1_data[0]  -                             -
-``sym1_data[159:0]``    -     east  M4 M6   172.140 to 187.404                                0.096                         north to south
-``sym1_valid``          -     east  M6      172.044, between sym1_data[159] and sym2_data[0]  -                             -
-``sym2_data[159:0]``    -     east  M4 M6   156.684 to 171.948                                0.096                         north to south
-``sym2_valid``          -     east  M4      156.588, between sym2_data[159] and sym3_data[0]  -                             -
-``sym3_data[159:0]``    -     east  M4 M6   141.228 to 156.492                                0.096                         north to south
-``sym3_valid``          -     east  M6      141.132, next to sym3_data[159]                   -                             -
-other ports (167 pins)  -     west  M4      157.068 to 186.924                                -                             -
+``soft0_data[639:0]``   0     west  M4 M6   273.036 to 349.452                                0.096 mostly, 0.096 to 0.384  south to north
+``soft0_start``         0     west  M4      311.340, between soft0_data[320] and soft0_valid  -                             -
+``soft0_valid``         0     west  M6      311.180, between soft0_start and soft0_data[319]  -                             -
+``soft1_data[639:0]``   1     west  M4 M6   191.052 to 267.468                                0.096 mostly, 0.096 to 0.384  south to north
+``soft1_start``         1     west  M4      229.356, between soft1_data[320] and soft1_valid  -                             -
+``soft1_valid``         1     west  M6      229.196, between soft1_start and soft1_data[319]  -                             -
+``soft2_data[639:0]``   2     west  M4 M6   84.108 to 160.524                                 0.096 mostly, 0.096 to 0.384  north to south
+``soft2_valid``         2     west  M6      122.380, between soft2_data[319] and soft2_start  -                             -
+``soft2_start``         2     west  M4      122.220, between soft2_valid and soft2_data[320]  -                             -
+``soft3_data[639:0]``   3     west  M4 M6   2.124 to 78.540                                   0.096 mostly, 0.096 to 0.384  north to south
+``soft3_valid``         3     west  M6      40.396, between soft3_data[319] and soft3_start   -                             -
+``soft3_start``         3     west  M4      40.236, between soft3_valid and soft3_data[320]   -                             -
+``sym0_data[159:0]``    -     east  M4 M6   191.372 to 206.652                                0.112 mostly, 0.080 to 0.112  north to south
+``sym0_valid``          -     east  M4      191.292, between sym0_data[159] and sym1_data[0]  -                             -
+``sym1_data[159:0]``    -     east  M4 M6   175.932 to 191.180                                0.080 mostly, 0.080 to 0.112  north to south
+``sym1_valid``          -     east  M6      175.820, between sym1_data[159] and sym2_data[0]  -                             -
+``sym2_data[159:0]``    -     east  M4 M6   160.460 to 175.740                                0.112 mostly, 0.080 to 0.112  north to south
+``sym2_valid``          -     east  M4      160.380, between sym2_data[159] and sym3_data[0]  -                             -
+``sym3_data[159:0]``    -     east  M4 M6   145.020 to 160.268                                0.080 mostly, 0.080 to 0.112  north to south
+``sym3_valid``          -     east  M6      144.908, next to sym3_data[159]                   -                             -
+other ports (167 pins)  -     west  M4      160.812 to 190.764                                -                             -
 ======================  ====  ====  ======  ================================================  ============================  ==============
 
 Soft pins
@@ -73,15 +72,14 @@ lane 2 is therefore next to the spine, and bit 0 of lane 3 faces the channel
 between lanes 2 and 3. The equalizers of lanes 2 and 3 must drive their
 outputs in this reversed order.
 
-In run top-10 (trial outline), 397 of the 640 data pins of a lane are on M4
-and 243 on M6. Some M4 and M6 pins stand at the same height, which is why the
-least pitch along the edge is 0 um.
+In run top-12, 396 of the 642 soft pins of a lane are on M4 and 246 on M6,
+placed in bit order over the free places of both layers.
 
 Symbol and other pins
 ---------------------
 
 The symbol pins are on the east edge, centred on the spine, and alternate
-between M4 and M6 at a pitch of 0.096 um. From north to south they run from
+between M4 and M6 at a pitch of 0.08 to 0.112 um. From north to south they run from
 ``sym0_data[0]`` to ``sym0_data[159]`` and ``sym0_valid``, then the same for
 ports 1, 2 and 3. They leave the lane switch in the spine, so mirroring does
 not affect them. Output port k carries lane LANE_MAP[k], which is the
@@ -139,12 +137,15 @@ AHB inputs and ``hresetn``          hclk      1.1 ns                        1.1 
 AHB outputs                         hclk      1.1 ns                        1.1 ns                        0 ps
 ``scan_in``, ``scan_out`` except 1  core_clk  135.6 ps                      1.0 ns                        0 ps
 ``scan_in[1]``, ``scan_out[1]``     hclk      400 ps                        1.0 ns                        0 ps
+``scan_en`` (input)                 both      held at 0                     1.0 ns against each clock     0 ps
 ``core_rst_n`` (input)              none      678 ps to the synchroniser    678 ps to the first stage     no hold
 ==================================  ========  ============================  ============================  =======
 
 The scan budgets are a fifth of the chain's clock period, since the
-specification sets none. ``scan_en`` and ``test_mode`` are constant within a
-mode and have no budget.
+specification sets none. ``scan_en`` is timed in shift mode against each
+clock for that clock's registers, so that its tree to every scan flop and
+clock gate is checked. ``test_mode`` is constant within a mode and has no
+budget.
 
 Reference edge
 --------------
@@ -155,11 +156,11 @@ the register whose arrival lies nearest the mean of its clock (by
 ``at_mean_arrival``), and the block's insertion delay therefore does not come
 out of the budgets. The top's tree gives each lane's clock pin the lane's own
 insertion delay, so the lanes' input and output registers see the same mean
-arrival as the top's switch registers. In run flat-03 the switch registers'
-mean arrival was 370.2 ps after the ``core_clk`` pin at SS and 220.2 ps at
-FF. The lanes' output registers arrived 7 to 10 ps later at SS and 6 to 10 ps
-later at FF (without derates), inside the 30 ps that the lane's output
-budgets carry for skew.
+arrival as the top's switch registers. In run flat-04 the switch registers'
+mean arrival was 362.4 ps after the ``core_clk`` pin at SS and 211.9 ps at
+FF. The lanes' output registers arrived 7.2 to 8.4 ps later at SS and 8.8 to
+14.0 ps later at FF (means, without derates), inside the 30 ps that the lane's
+output budgets carry for skew.
 
 What the neighbours must meet
 -----------------------------
@@ -216,21 +217,23 @@ Scan
 The block has 34 scan chains on ``scan_in[33:0]`` and ``scan_out[33:0]`` at
 the spine's west end. Two are the top's own, and the other 32 pass through
 the top to the lanes' ``scan_in[7:0]`` and ``scan_out[7:0]``. Every chain is
-stitched in place order after placement, and a chain of odd length ends in an
+stitched in place order after placement, the lane's chains are ordered again
+leaf by leaf once its clock tree is built, and a chain of odd length ends in an
 inverter, so that ``scan_out`` repeats ``scan_in`` after as many shift cycles
 as the chain holds flops.
 
 =====================  ===================  ==========  ======================  ==================================
 Scan bit               Chain                Clock       Flops                   Source
 =====================  ===================  ==========  ======================  ==================================
-0                      top                  core_clk    1,855                   run top-06
-1                      top                  hclk        761                     run top-06
-2 + 8 x lane + c       chain c of the lane  core_clk    1,881 or 1,882          15,053 flops of run lane-04 in
-                                                                                eighths (1,881 for c = 0, 2, 5)
+0                      top                  core_clk    1,855                   run top-12
+1                      top                  hclk        761                     run top-12
+2 + 8 x lane + c       chain c of the lane  core_clk    1,881 or 1,882          run lane-09 (15,053 flops in
+                                                                                eighths, 1,881 for c = 0, 2, 5)
 =====================  ===================  ==========  ======================  ==================================
 
 The chain lengths follow from the flop counts and the stitching, not from
-the outline. A full load therefore takes 1,882 shift cycles, 9.41 us at
+the outline. The scan shift simulation of release 1.0 passed all 8 lane chains
+and all 34 chains of the block. A full load therefore takes 1,882 shift cycles, 9.41 us at
 200 MHz. In shift mode ``scan_en`` and ``test_mode`` are both 1 and both
 clocks run at 200 MHz. ``test_mode`` bypasses the core reset synchroniser,
 and ``core_rst_n`` then acts directly. In functional mode both are 0.
@@ -242,8 +245,8 @@ The block is fed on M9 from flip-chip bumps on a 40 um grid for each rail.
 Each bump column is a group of three M9 straps 6 um apart that the bump's
 16 um pad spans. In the block's frame the VDD bumps stand at
 x = 10 + 40i um, y = 22 + 40j um and the VSS bumps at x = 30 + 40i um,
-y = 42 + 40j um. On the 320 x 344 um die of run top-10 (trial outline) that
-gives 72 VDD and 64 VSS bumps. This grid is the block's requirement on the
+y = 42 + 40j um. On the 320 x 351.56 um die that gives 72 VDD and 64 VSS
+bumps. This grid is the block's requirement on the
 package. ``signoff/ifec_top.bumps.toml`` holds the feed points of the drop
 analysis for that die and is written by ``scripts/bump_sources.py``.
 
@@ -321,8 +324,7 @@ top DEF (place, and orientation R0, R0, MX, MX from north to south). Any view
 that cannot be read, or a section that is missing, fails the check.
 ``make views-cases`` writes damaged copies of the same views
 (``tests/cases/make_views_cases.py``) and requires the check to fail on each
-at the item that was damaged. On the trial views of run top-10 (trial
-outline), with a top abstract written from their DEF by the same command as
-the flow's, every item agreed, and all six damaged copies failed at their
+at the item that was damaged. On the views of release 1.0 (runs lane-09 and top-12, built at
+commit e16cb7f) every item agreed, and all six damaged copies failed at their
 items. ``make views-snippets`` runs the same cases on the small hand-written
 views in ``tests/cases/views``.
