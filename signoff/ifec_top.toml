@@ -111,3 +111,9 @@ scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
 reason = "core_rst_n is asynchronous and enters only the core reset synchroniser; its test bypass is held off in func"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["shift"]
+reason = "with test_mode high the core reset synchroniser is bypassed, so core_rst_n reaches the reset stages and the clock gates' reset terms directly; the scan protocol holds it steady while the chains shift and changes it only between loads"
