@@ -9,18 +9,20 @@ The plan was then fixed, and the specification carries the fixes. Later
 decisions on port budgets, configuration after reset and crossings in reset
 had a second review of the same kind, whose cases are A to D.
 
-Tests are named by testbench and test. Flat timing and sign-off runs are named
-by what they are. None of them has been run at this revision.
+Tests are named by testbench and test, and run as the bench and gatesim checks
+of the whole sign-off runs. Flat timing and sign-off runs are named by what
+they are. Every result below is from the runs of release 1.0 (``runs/``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 34 8 34 20
+   :widths: 4 28 7 28 17 16
 
    * - No.
      - Failing case
      - Severity
      - Fix, or reason for none
      - Covered by
+     - Result
    * - 1
      - With two retiming stages, two idle beats before the fifth word of a
        group give a latency of 19 cycles and four give 20, over the limit of
@@ -32,6 +34,8 @@ by what they are. None of them has been run at this revision.
        side is given the rule of at most three idle beats in a run.
      - top testbench, test=workload (full rate) and test=gaps (96% duty,
        idle runs of one to four beats), lane testbench, test=gaps
+     - passed: top workload (latency 16 cycles) and gaps (17), lane gaps (idle
+       runs, 18); runs top-12 and lane-09
    * - 2
      - Three errors of reliability 7 at positions 20, 50 and 90 give q = 1 and
        s = h(114). Pattern 0 keeps a candidate, the word leaves with four
@@ -44,6 +48,7 @@ by what they are. None of them has been run at this revision.
      - lane testbench, test=errors (least scores at and just above the
        limit, and changes of the limit in traffic), top testbench,
        test=score_limit (the counters)
+     - passed: lane errors, top score_limit; runs lane-09 and top-12
    * - 3
      - With a two-flop synchroniser on ``hresetn``, a NONSEQ write in the first
        cycle after its rise meets a slave still in reset, which answers OKAY,
@@ -53,6 +58,7 @@ by what they are. None of them has been run at this revision.
        input and resets the slave directly.
      - top testbench, test=hreset (a read and a write in the first cycles
        after the rise)
+     - passed: top hreset; run top-12
    * - 4
      - LANE_MAP is written as (1,0,3,2), then ``core_rst_n`` pulses alone. The
        switch returns to identity while LANE_MAP still reads (1,0,3,2), and
@@ -63,6 +69,7 @@ by what they are. None of them has been run at this revision.
        until it arrives.
      - top testbench, test=lane_map (core reset alone with a non-identity
        map)
+     - passed: top lane_map; run top-12
    * - 5
      - The map and the request load at hclk edge n and ``hresetn`` acts at
        edge n+1. The core captures the data 1.36 to 2.03 ns after edge n,
@@ -73,6 +80,7 @@ by what they are. None of them has been run at this revision.
        lasts at least 16 hclk cycles.
      - top testbench, test=hreset (``hresetn`` in each hclk cycle of a map
        transfer, only the old, new or identity map applied)
+     - passed: top hreset; run top-12
    * - 6
      - A core reset arrives while the symbol gearbox holds 12 symbols. Its
        clock gate stays closed, the reset does not act, and the first beat after
@@ -82,6 +90,9 @@ by what they are. None of them has been run at this revision.
      - The ``clock_gate`` wrapper ORs the domain's reset into its enable.
      - top testbench, test=core_reset, lane testbench, test=reset, and the
        four-state simulation (no control output unknown after reset)
+     - passed: top core_reset, lane reset (runs top-12, lane-09); four-state
+       simulation on RTL and netlists, every control output known after reset
+       (release 1.0)
    * - 7
      - The kit's SRAM model has one address and ORs each write into the old
        data. With a read address that moves in the symbol gearbox's idle
@@ -92,6 +103,8 @@ by what they are. None of them has been run at this revision.
        beat will write.
      - lane testbench, test=deinterleave (delays across the idle cycle and
        input gaps), on the RTL and on the netlists
+     - passed: lane deinterleave on the RTL and, by the gatesim check, on the
+       synthesized and final netlists; run lane-09
    * - 8
      - The corrected-bit counter changes in most core cycles. A step from
        0x0000_FFFF_FFFF to 0x0001_0000_0000 sampled by hclk can read
@@ -103,6 +116,7 @@ by what they are. None of them has been run at this revision.
        crosses to the holding registers.
      - top testbench, test=counters (snapshots at random times, the sum of
        all snapshots equal to the events that the model counts)
+     - passed: top counters; run top-12
    * - 9
      - Read as codewords, delays of 40, 80 and 120 words would be 30, 60 and
        90 beats, and the RS symbol order would not be restored.
@@ -111,6 +125,7 @@ by what they are. None of them has been run at this revision.
        beat, and are stated in beats and in symbols per branch.
      - lane testbench, test=deinterleave (interleaved with the complementary
        delays of 120, 80, 40 and 0 beats, output checked in RS order)
+     - passed: lane deinterleave; run lane-09
    * - 10
      - The partition's clock pin is on the same edge in each copy. For lanes
        0 and 3 it faces the channel, and their spurs are about 80 um longer,
@@ -123,6 +138,8 @@ by what they are. None of them has been run at this revision.
        flat-02: lanes' output registers 8 to 15 ps after the switch
        registers at SS, 6 to 14 ps at FF; the outer lanes about 5 to 7 ps
        later than the inner ones)
+     - met: lanes' output registers 7.2 to 8.4 ps after the switch registers
+       at SS, 8.8 to 14.0 ps at FF; run flat-04
    * - 11
      - At 2.1 to 2.7 W/mm2, with the SRAM at its Liberty's 7.9 mW, bumps 50 um
        apart give 1.7 to 2.2% drop at the top, at or over its 2.0% share.
@@ -131,8 +148,9 @@ by what they are. None of them has been run at this revision.
        on M9 (about 1.1 to 1.4%), stated as a requirement on the package. The
        SRAM is taken at the Liberty's figure.
      - sign-off IR analysis at both levels, with the sum of the two drops
-       within 3% (runs lane-07 and top-10: lane 0.60%, top 1.47% on VDD
-       and 1.65% on VSS, sums 2.07% and 2.25%)
+       within 3%
+     - met: lane 0.66% VDD and 0.64% VSS, top 1.48% and 1.71%, sums 2.14%
+       and 2.35% within 3%; runs lane-09 and top-12
    * - 12
      - The 30 to 80 um region must hold both slots' syndrome trees, counts and
        LRP selection and the 4,096 carried flops, which puts it at 63 to 75%.
@@ -140,6 +158,8 @@ by what they are. None of them has been run at this revision.
      - The region ends at 100 um, and the carried registers may sit with the
        evaluator groups.
      - the floorplan check's density report for each region at placement
+     - met: 43.3, 54.6, 57.7, 57.9 and 41.6% in the five regions, limit 70%;
+       run lane-08
    * - A
      - The clock latency at the east switch registers uses up the 305 ps
        output budget.
@@ -148,7 +168,8 @@ by what they are. None of them has been run at this revision.
        port registers, so insertion delay is not taken from the budget. What
        must hold is the balance between the switch registers and the
        partitions' port registers.
-     - flat timing at SS and FF, a run of the first full pass, not yet made
+     - flat timing at SS and FF
+     - met: symbol outputs at least 48.5 ps of setup slack at SS; run flat-04
    * - B
      - After a core reset, soft beats can be accepted before the
        configuration reaches the core, so the first words are judged with the
@@ -162,6 +183,7 @@ by what they are. None of them has been run at this revision.
      - top testbench, test=lane_map (a SCORE_LIMIT other than its reset
        value, and ``core_rst_n`` released while ``hresetn`` is low) and
        test=core_reset (soft beats from the acceptance cycle)
+     - passed: top lane_map and core_reset; run top-12
    * - C
      - A reset of the receiving side alone leaves a handshake pending, so an
        old snapshot answers a new one.
@@ -173,6 +195,7 @@ by what they are. None of them has been run at this revision.
      - top testbench, test=snapshot_reset (each reset with a SNAPSHOT in
        flight) and test=min_reset (both resets at their minimum length, in
        each cycle of a transfer)
+     - passed: top snapshot_reset and min_reset; run top-12
    * - D
      - The partition's soft-input budget leaves out the top's clock latency,
        so the assembled inputs fail hold.
@@ -180,4 +203,5 @@ by what they are. None of them has been run at this revision.
      - None needed. Both levels count port delays from the mean clock arrival
        at the same port registers, the lanes' input registers. Hold margin at
        the west end is reserved in the input region's density.
-     - flat timing at FF, a run of the first full pass, not yet made
+     - flat timing at FF
+     - met: soft inputs 27.4 ps of hold slack or more at FF; run flat-04

@@ -256,13 +256,13 @@ drops add.
 ===========  ======================  ==========================  =============
 Level        Share                   Static drop                 Run
 ===========  ======================  ==========================  =============
-lane         1.0%                    0.60% (worst rail)          lane-07
-top          2.0%                    VDD 1.47%, VSS 1.65%        top-10
-both         3.0%                    VDD 2.07%, VSS 2.25%        lane-07, top-10
+lane         1.0%                    VDD 0.66%, VSS 0.64%        lane-09
+top          2.0%                    VDD 1.48%, VSS 1.71%        top-12
+both         3.0%                    VDD 2.14%, VSS 2.35%        lane-09, top-12
 ===========  ======================  ==========================  =============
 
-Run top-10 gives 449 mW for the block at the typical corner (0.7 V), with
-each lane at the 110 mW of its own run, lane-07. That is about 0.64 A on each
+Run top-12 gives 454 mW for the block at the typical corner (0.7 V), with
+each lane at the 111 mW of its own run, lane-09. That is about 0.65 A on each
 rail, or about 9 mA a VDD bump and 10 mA a VSS bump if the bumps share it
 evenly.
 

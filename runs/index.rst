@@ -29,6 +29,11 @@ lane-07    register files streamed empty, sign-off     sign-off    +22.2       0
 top-10     straps at lanes' current points, sign-off   sign-off    +21.2       0           +10.0         0         0           110,080 (die)
 flat-03    flat, lane-07 and top-10                    flat        +21.5       0           +10.0         n/a       n/a         n/a
 func-01    coverage and mutants, both levels           function    n/a         n/a         n/a           n/a       n/a         n/a
+lane-08    285-row outline, chains stitched by leaf    routed      -2.5        -2.5        +4.0          0         0           12,937
+top-11     one tap master, taller lanes, scan_en       routed      +11.8       0           +9.4          0         0           112,499 (die)
+flat-04    flat, release layout                        flat        +11.8       0           +9.4          n/a       n/a         n/a
+lane-09    release 1.0, whole sign-off (--release)     sign-off    +18.6       0           +9.7          0         0           12,859
+top-12     release 1.0, whole sign-off (--release)     sign-off    +18.3       0           +8.2          0         0           112,499 (die)
 =========  ==========================================  ==========  ==========  ==========  ============  ========  ==========  =================
 
 Rows lane-01 to top-04 were made on earlier versions of the RTL, before it was committed. Rows
@@ -43,3 +48,7 @@ random start). Sign-off rows give the command's own figures on extracted parasit
 reading at the end of the flow was +1.8 ps (lane) and +13.1 ps (top) on the same layouts. The flat rows
 come from ``make flat-timing`` (setup at SS, hold at FF).
 
+Rows lane-08 and top-11 give the router's reading at the end of the flow on the 285-row outline (the
+lane's -2.5 ps is on one path that the sign-off reads at +18.6 ps); their sign-off checks are in their
+records. Rows flat-04, lane-09 and top-12 are the release layout, built from a clean clone of commit
+e16cb7f and signed off at 7344485 (lane) and 637854d (top) (``runs/release-1.0.rst``).
