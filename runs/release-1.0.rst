@@ -52,7 +52,16 @@ entry of its own (scheme other, taken on its reason: the scan protocol holds ``c
 the chains shift), as the command's help advises for a test mode that bypasses resets. The configuration
 changed and the layout did not, so the top alone was run again::
 
-TOP_RERUN
+    signoff run signoff/ifec_top.toml -j 4 --release
+    PASS  crossings    10 of 10 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  record       19 of 19 items passed
+    figures: ... power_mw=453.56 period_ns=0.678 setup_slack_ns=0.018276 hold_slack_ns=0.00823
+    SIGNOFF PASS ifec_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The run took 68 minutes, most of it in drc.
 
 Every other check passed in the first run with the same layout: slack, clocks, drc, lvs, ir, power,
 bench, coverage, mutants (28 of 30 over all modules, 16 of 20 in control), gatesim, levels, goals and
@@ -72,5 +81,5 @@ top setup        +21.2 ps              +18.3 ps
 top hold         +10.0 ps              +8.2 ps
 top power        449.3 mW              453.6 mW
 top drop         1.47% VDD, 1.65% VSS  1.48% VDD, 1.71% VSS
-top verdict      SIGNOFF OPEN          TOP_VERDICT
+top verdict      SIGNOFF OPEN          SIGNOFF PASS
 ===============  ====================  ====================
