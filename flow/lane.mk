@@ -29,7 +29,7 @@ endef
 lane_command = $(LANE_ENV) LIBS="$(LIBS_SS)" $(4) LANE_INPUT=$(2) LANE_STEP=$(1) $(PNR) $(LANE_SCRIPTS)/$(3)
 
 # its stamp (flow/stamps.mk): step, input, script, more environment, the other sources it reads
-lane_stamp = $(call stamp,$(LANE)/stamps/$(1).sha,$(sort $(LANE_SCRIPTS)/$(3) $(LANE_SCRIPTS)/load.tcl $(LANE_SDC) $(PNR_HOOKS) $(5)),$(call lane_command,$(1),$(2),$(3),$(4)))
+lane_stamp = $(call stamp,$(LANE)/stamps/$(1).sha,$(sort $(LANE_SCRIPTS)/$(3) $(LANE_SCRIPTS)/load.tcl flow/reports.tcl $(LANE_SDC) $(PNR_HOOKS) $(5)),$(call lane_command,$(1),$(2),$(3),$(4)))
 
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-gds lane-check lane-early lane-abstract lane-picture lane-clean
 

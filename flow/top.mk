@@ -31,7 +31,7 @@ endef
 top_command = $(TOP_ENV) $(4) TOP_INPUT=$(2) TOP_STEP=$(1) $(PNR) $(TOP_SCRIPTS)/$(3)
 
 # its stamp (flow/stamps.mk): step, input, script, more environment, the other sources it reads
-top_stamp = $(call stamp,$(TOP)/stamps/$(1).sha,$(sort $(TOP_SCRIPTS)/$(3) $(TOP_SCRIPTS)/load.tcl $(TOP_SDC) $(TOP_HOOKS) $(5)),$(call top_command,$(1),$(2),$(3),$(4)))
+top_stamp = $(call stamp,$(TOP)/stamps/$(1).sha,$(sort $(TOP_SCRIPTS)/$(3) $(TOP_SCRIPTS)/load.tcl flow/reports.tcl $(TOP_SDC) $(TOP_HOOKS) $(5)),$(call top_command,$(1),$(2),$(3),$(4)))
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds top-check top-early top-picture top-clean
 

@@ -45,20 +45,4 @@ set step $env(LANE_STEP)
 set reports $env(LANE_DIR)/reports
 file mkdir $reports
 
-# timing reports and the slack summary of a stage behind the clock tree, at both corners
-proc stage_reports {} {
-    set reports $::reports
-    set step $::step
-    report_checks -path_delay max -scenes slow -group_path_count 20 -fields {fanout capacitance slew} > $reports/$step.setup.txt
-    report_checks -path_delay min -scenes fast -group_path_count 10 > $reports/$step.hold_fast.txt
-    report_checks -path_delay min -scenes slow -group_path_count 10 > $reports/$step.hold_slow.txt
-    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/$step.electrical.txt
-    report_worst_slack -max -digits 1
-    report_worst_slack -min -digits 1
-    report_tns -digits 1
-
-    set summary [open $reports/$step.slack.txt w]
-    puts $summary "setup [worst_slack -max]"
-    puts $summary "hold [worst_slack -min]"
-    close $summary
-}
+source [file join [file dirname [info script]] .. reports.tcl]

@@ -39,6 +39,6 @@ estimate_parasitics -placement
 report_design_area
 report_clock_skew -digits 1 >> $skew
 clock_report $reports/$step.lanes_repaired.txt
-stage_reports
+stage_reports -digits 1
 
 save_step

@@ -31,4 +31,4 @@ clock_report $reports/$step.lanes.txt
 report_clock_skew -digits 1 > $reports/$step.skew.txt
 report_clock_skew -hold -digits 1 >> $reports/$step.skew.txt
 report_clock_latency -include_internal_latency -digits 1 > $reports/$step.latency.txt
-stage_reports
+stage_reports -digits 1

@@ -38,6 +38,6 @@ estimate_parasitics -global_routing
 report_design_area
 clock_report $reports/$step.lanes.txt
 report_clock_skew -digits 1 > $reports/$step.skew.txt
-stage_reports
+stage_reports -digits 1
 
 save_step
