@@ -69,18 +69,23 @@ top-slack:
 	$(PYTHON) scripts/check_slack.py --level ifec_top --stage routed --slack $(BUILD)/ifec_top/reports/6_final.slack.txt \
 	  --drc $(BUILD)/ifec_top/reports/5_2_route.violations.txt
 
-# continuous integration: the function checks run beside the flow, which goes through detailed routing at
-# both levels, then the proofs, simulations and flat timing on its last netlists
-.PHONY: ci ci-model ci-function ci-layout ci-netlists
+# continuous integration: the function checks of both levels run beside the flow, which goes through detailed
+# routing at both levels, then the proofs, simulations and flat timing on its last netlists. Three threads for
+# each level's checks and THREADS for the flow keep the machine's cores busy without oversubscribing them.
+.PHONY: ci ci-model ci-function ci-function-lane ci-function-top ci-layout ci-netlists
 ci:
 	$(MAKE) ci-model
-	$(MAKE) -j2 ci-function ci-layout
+	$(MAKE) -j3 ci-function-lane ci-function-top ci-layout
 
 ci-model: stamps-test
 	$(PYTHON) -m pytest model -q
 
-ci-function:
+ci-function: ci-function-lane ci-function-top
+
+ci-function-lane:
 	$(SIGNOFF) run signoff/ifec_lane.toml --only lock,design,bench,coverage,mutants -j 3 --out $(BUILD)/signoff/ci_lane_function
+
+ci-function-top:
 	$(SIGNOFF) run signoff/ifec_top.toml --only lock,design,bench,coverage,mutants -j 3 --out $(BUILD)/signoff/ci_top_function
 
 ci-layout:
