@@ -15,9 +15,16 @@ proc lane_failing_paths {file} {
 # Repairs keep the gates of synchronous resets, so that the equivalence checks still find each register's reset.
 set_opt_config -keep_reset_gates 1
 
-# Behind the clock tree, timing and repairs aim at the sign-off's reading of extracted wires.
+# Behind the clock tree, timing and repairs take the aim's coupling factor on top of the tables. The sign-off
+# reads the tables alone, so the aim is a margin, about 60 ps at the lane's 200 worst endpoints (run lane-10).
 proc lane_signoff_aim {} {
     set_signoff_aim
+}
+
+# The aim is kept in the database. The final reports and the timing views read the layout as the sign-off
+# does, so they turn it off.
+proc lane_plain_reading {} {
+    set_signoff_aim -off
 }
 
 # Estimates follow the kit's extraction rules rather than the platform's mean wire values.
