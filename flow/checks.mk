@@ -80,6 +80,27 @@ lane-hold-classes:
 	  || { tail -n 20 $(HOLD_DIR)/hold_classes.log; exit 1; }
 	@cat $(HOLD_DIR)/reports/hold_classes.txt
 
+# The flow's final setup reading of the routed lane against the sign-off's, at the sign-off's 200 worst endpoints
+# of func at SS. READINGS_AIM=router reads as the repairs do, which the check must fail.
+READINGS_SIGNOFF ?= $(BUILD)/signoff/ifec_lane/timing/func/SS/sta.tsv
+READINGS_DIR ?= $(LANE)/readings
+READINGS_AIM ?= plain
+READINGS_SPEF ?= $(LANE)/6_final.spef
+
+.PHONY: lane-readings
+lane-readings: THREADS = $(HOLD_THREADS)
+lane-readings:
+	@mkdir -p $(READINGS_DIR)
+	$(PYTHON) scripts/check_readings.py --signoff $(READINGS_SIGNOFF) --endpoints $(READINGS_DIR)/endpoints.txt
+	@echo "readings: $(READINGS_DIR)/readings_$(READINGS_AIM).log"
+	@$(LANE_ENV) LIBS="$(LIBS_SS)" $(LANE_TREE_ENV) LANE_DIR=$(READINGS_DIR) LANE_INPUT=$(LANE)/6_final.odb \
+	  LANE_STEP=readings READINGS_SPEF=$(READINGS_SPEF) READINGS_AIM=$(READINGS_AIM) \
+	  READINGS_ENDPOINTS=$(READINGS_DIR)/endpoints.txt READINGS_OUT=$(READINGS_DIR)/flow_$(READINGS_AIM).tsv \
+	  $(PNR) scripts/readings.tcl > $(READINGS_DIR)/readings_$(READINGS_AIM).log 2>&1 \
+	  || { tail -n 20 $(READINGS_DIR)/readings_$(READINGS_AIM).log; exit 1; }
+	$(PYTHON) scripts/check_readings.py --signoff $(READINGS_SIGNOFF) --flow $(READINGS_DIR)/flow_$(READINGS_AIM).tsv \
+	  --table $(READINGS_DIR)/table_$(READINGS_AIM).tsv
+
 # targets that the sign-off command does not measure
 targets:
 	$(PYTHON) scripts/check_targets.py --lane-placed-def $(LANE_PLACED_DEF) --lane-def $(LANE_FINAL_DEF) --top-def $(TOP_FINAL_DEF) \

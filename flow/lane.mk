@@ -139,7 +139,8 @@ $(LANE)/abstract/ifec_lane.lef: $(LANE_VIEW_SOURCE) $(LANE)/stamps/abstract_lef.
 lane_view_command = $(LANE_ENV) LIBS="$(LIBS_$(1))" LANE_INPUT=$(LANE_VIEW_SOURCE) LANE_STEP=abstract_$(1) LANE_CORNER=$(1) \
   LANE_TIMING_VIEW=1 LANE_CLOCK_TREE=1 LANE_SPEF=$(LANE_VIEW_SPEF) $(PNR) $(LANE_SCRIPTS)/abstract.tcl
 
-$(foreach corner,SS TT FF,$(call stamp,$(LANE)/stamps/abstract_$(corner).sha,$(LANE_SDC) $(LANE_SCRIPTS)/abstract.tcl,$(call lane_view_command,$(corner))))
+$(foreach corner,SS TT FF,$(call stamp,$(LANE)/stamps/abstract_$(corner).sha,$(sort $(LANE_SDC) $(LANE_SCRIPTS)/abstract.tcl \
+  $(LANE_SCRIPTS)/load.tcl flow/reports.tcl $(PNR_HOOKS)),$(call lane_view_command,$(corner))))
 $(LANE)/abstract/ifec_lane_%.lib: $(LANE_VIEW_SOURCE) $(LANE_VIEW_SPEF) $(LANE)/stamps/abstract_%.sha
 	@mkdir -p $(LANE)/abstract $(LANE_LOGS)
 	@echo "abstract_$*: $(LANE_LOGS)/abstract_$*.log"

@@ -36,8 +36,10 @@ set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* SDFL* DHL* DLL*}
 # the router's own options, where the build gives them
 if {[info exists env(PNR_HOOKS)] && $env(PNR_HOOKS) ne ""} { source $env(PNR_HOOKS) }
 if {[llength [info commands lane_extraction_rules]]} { lane_extraction_rules $env(RCX_RULES) }
-# The timing views are written as the timer reads the layout, without the aim's factors.
-if {$::clock_tree_built && ![info exists env(LANE_TIMING_VIEW)] && [llength [info commands lane_signoff_aim]]} {
+# The timing views are written as the sign-off reads the layout, without the aim that the database keeps.
+if {$::clock_tree_built && [info exists env(LANE_TIMING_VIEW)]} {
+    if {[llength [info commands lane_plain_reading]]} { lane_plain_reading }
+} elseif {$::clock_tree_built && [llength [info commands lane_signoff_aim]]} {
     lane_signoff_aim
 }
 

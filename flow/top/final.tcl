@@ -24,6 +24,12 @@ foreach corner {slow fast} {
     read_spef -corner $corner $top_dir/$step.$corner.spef
 }
 
+# sign-off's reading
+# The SDC is read again on the extracted wires, so that port budgets count from the registers' mean arrival on
+# them.
+read_sdc $env(TOP_SDC)
+set_propagated_clock [all_clocks]
+
 # reports
 report_design_area
 source [file join [file dirname [info script]] clock_lanes.tcl]
