@@ -34,6 +34,7 @@ top-11     one tap master, taller lanes, scan_en       routed      +11.8       0
 flat-04    flat, release layout                        flat        +11.8       0           +9.4          n/a       n/a         n/a
 lane-09    release 1.0, whole sign-off (--release)     sign-off    +18.6       0           +9.7          0         0           12,859
 top-12     release 1.0, whole sign-off (--release)     sign-off    +18.3       0           +8.2          0         0           112,499 (die)
+lane-10    final reading as the sign-off reads        routed      +24.2       0           +10.0         0         0           12,937
 =========  ==========================================  ==========  ==========  ==========  ============  ========  ==========  =================
 
 Rows lane-01 to top-04 were made on earlier versions of the RTL, before it was committed. Rows
