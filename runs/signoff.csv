@@ -19,16 +19,16 @@ ifec_top,bench_cycles,3524
 ifec_top,bench_latency_cycles,16
 ifec_top,bench_latency_duty_cycles,17
 ifec_top,bench_throughput_gbps,235.988
-ifec_top,cell_area_um2,2000.97
+ifec_top,cell_area_um2,1965.85
 ifec_top,core_area_um2,112475
 ifec_top,die_area_um2,112499
 ifec_top,excepted_endpoints,13877
 ifec_top,exceptions,11
-ifec_top,hold_slack_ns,0.00823
+ifec_top,hold_slack_ns,0.00301
 ifec_top,max_delays_ns,5.678
 ifec_top,period_ns,0.678
-ifec_top,power_mw,449.348
-ifec_top,setup_slack_ns,0.018276
-ifec_top,synth_cells,9112
+ifec_top,power_mw,453.294
+ifec_top,setup_slack_ns,0.015709
+ifec_top,synth_cells,9226
 ifec_top,timed_endpoints,19816
-ifec_top,wire_length_um,168521
+ifec_top,wire_length_um,167777
