@@ -47,6 +47,8 @@ help:
 	@echo "                      manifest, after the views-check and views-cases checks; make pin-map for doc/pin_map.csv"
 	@echo "make signoff          rebuild both levels to GDS, run the sign-off on each and the project's own checks"
 	@echo "make stamps-test      show that stages are redone by the content of their inputs, not by dates"
+	@echo "make mutant-proofs    prove that the surviving mutants which no port sequence shows change no output"
+	@echo "make lane-readings    hold the router's final reading of the lane to the sign-off's worst endpoints"
 	@echo "make ci               model tests, bench checks, the flow through routing at both levels, proofs,"
 	@echo "                      simulations and flat timing on its netlists"
 	@echo "Variables: BUILD=$(BUILD) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)"
@@ -69,13 +71,14 @@ top-slack:
 	$(PYTHON) scripts/check_slack.py --level ifec_top --stage routed --slack $(BUILD)/ifec_top/reports/6_final.slack.txt \
 	  --drc $(BUILD)/ifec_top/reports/5_2_route.violations.txt
 
-# continuous integration: the function checks of both levels run beside the flow, which goes through detailed
-# routing at both levels, then the proofs, simulations and flat timing on its last netlists. Three threads for
-# each level's checks and THREADS for the flow keep the machine's cores busy without oversubscribing them.
+# continuous integration: the function checks of both levels and the mutant proofs run beside the flow, which
+# goes through detailed routing at both levels, then the proofs, simulations and flat timing on its last
+# netlists. Three threads for each level's checks and THREADS for the flow keep the machine's cores busy
+# without oversubscribing them.
 .PHONY: ci ci-model ci-function ci-function-lane ci-function-top ci-layout ci-netlists
 ci:
 	$(MAKE) ci-model
-	$(MAKE) -j3 ci-function-lane ci-function-top ci-layout
+	$(MAKE) -j4 ci-function-lane ci-function-top ci-layout mutant-proofs
 
 ci-model: stamps-test
 	$(PYTHON) -m pytest model -q

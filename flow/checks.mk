@@ -122,3 +122,15 @@ wells-cases:
 	@if $(PYTHON) scripts/check_wells.py --gds tests/cases/wells_untied.gds --lef tests/cases/wells_cells.lef; then \
 	  echo "wells-cases: the check passed a layout with an untied n-well"; exit 1; \
 	fi
+
+# Proofs that the surviving mutants which no port sequence shows change no output, and the proved pieces
+# of the slot and array gates. Each runner also holds changes that do reach an output, and fails unless
+# the same miters refute them. A proof that the solver does not decide fails.
+.PHONY: mutant-proofs mutant-proofs-lane mutant-proofs-top
+mutant-proofs: mutant-proofs-lane mutant-proofs-top
+
+mutant-proofs-lane:
+	tests/proofs/lane/run_proofs.sh $(BUILD)/proofs/lane
+
+mutant-proofs-top:
+	tests/proofs/top/run_proofs.sh $(BUILD)/proofs/top

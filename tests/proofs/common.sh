@@ -1,0 +1,57 @@
+# shared by the runners of tests/proofs/lane and tests/proofs/top; each sets here, root and out first
+
+# copy of one RTL file with each OLD text replaced by NEW; every OLD must occur exactly once
+mutant() {
+  local source=$1 target=$2
+  shift 2
+  cp "$root/rtl/$source" "$target"
+  while [ $# -ge 2 ]; do
+    local count
+    count=$(OLD="$1" perl -0ne 'print scalar(() = /\Q$ENV{OLD}\E/g)' "$target")
+    if [ "$count" != 1 ]; then
+      echo "$target: '$1' occurs $count times in rtl/$source" >&2
+      return 1
+    fi
+    OLD="$1" NEW="$2" perl -0pi -e 's/\Q$ENV{OLD}\E/$ENV{NEW}/' "$target"
+    shift 2
+  done
+}
+
+# verdict of one sby run in DIR (TIMEOUT when its time limit ended it), logged to results.txt
+verdict() {
+  local name=$1 dir=$2 status=$3
+  local result=ERROR
+  if [ "$status" = 124 ]; then
+    result=TIMEOUT
+  elif [ -f "$dir/$name/status" ]; then
+    result=$(awk '{print $1; exit}' "$dir/$name/status")
+  fi
+  local seconds
+  seconds=$(grep -o 'Elapsed clock time.*' "$dir/sby.log" | head -n 1 | sed 's/.*(\([0-9]*\))$/\1/' || true)
+  echo "$name: $result in ${seconds:-?} s"
+  echo "$name $result" >> "$out/results.txt"
+}
+
+# runs the named proofs and controls; every proof must pass and every control must be refuted
+run_all() {
+  rm -f "$out/results.txt"
+  for proof in "$@"; do
+    case $proof in
+      control_*) "$proof" ;;
+      *) "proof_$proof" ;;
+    esac
+  done
+
+  local failed=0 name result expected
+  while read -r name result; do
+    case $name in
+      control_*) expected=FAIL ;;
+      *) expected=PASS ;;
+    esac
+    if [ "$result" != "$expected" ]; then
+      echo "$name: $result, expected $expected"
+      failed=1
+    fi
+  done < "$out/results.txt"
+  return $failed
+}
