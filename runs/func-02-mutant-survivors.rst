@@ -24,7 +24,7 @@ lane   101        clock_gate.sv:12, array gate's ``rst_n`` inverted       not de
 lane   105        symbol_gearbox.sv:97, held-beat term stuck at 0         proved, m105_gearbox_held, 9 s
 top    8 (all)    symbol_gearbox.sv:97, held-beat term stuck at 1         proved, m8_gearbox_held, 1 s, and
                                                                           deinterleaver_valid, under 1 s
-top    11 (all)   register_bank.sv:148, ``holding[549]`` stuck at 0      limit: 2^21 uncorrectable words
+top    11 (all)   register_bank.sv:148, ``holding[549]`` stuck at 0       limit: 2^21 uncorrectable words
 top    94         fec_counters.sv:55, ``saturate`` stuck at 0             limit: 2^48 - 1 corrected words
 top    98         ifec_lane.sv:119, ``out_valid`` stuck at 1 in           not decided (20 min)
                   lane 1's slot B ``slot_busy``

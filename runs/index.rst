@@ -34,7 +34,10 @@ top-11     one tap master, taller lanes, scan_en       routed      +11.8       0
 flat-04    flat, release layout                        flat        +11.8       0           +9.4          n/a       n/a         n/a
 lane-09    release 1.0, whole sign-off (--release)     sign-off    +18.6       0           +9.7          0         0           12,859
 top-12     release 1.0, whole sign-off (--release)     sign-off    +18.3       0           +8.2          0         0           112,499 (die)
-lane-10    final reading as the sign-off reads        routed      +24.2       0           +10.0         0         0           12,937
+lane-10    final reading as the sign-off reads         routed      +24.2       0           +10.0         0         0           12,937
+lane-11    lane-10's layout, whole run (--record)      sign-off    +18.6       0           +9.7          0         0           12,859
+top-13     top over aim-free views (--record)          sign-off    +15.7       0           +3.0          0         0           112,499 (die)
+flat-05    flat, lane-11 and top-13                    flat        +11.9       0           +6.8          n/a       n/a         n/a
 =========  ==========================================  ==========  ==========  ==========  ============  ========  ==========  =================
 
 Rows lane-01 to top-04 were made on earlier versions of the RTL, before it was committed. Rows
@@ -53,3 +56,10 @@ Rows lane-08 and top-11 give the router's reading at the end of the flow on the 
 lane's -2.5 ps is on one path that the sign-off reads at +18.6 ps); their sign-off checks are in their
 records. Rows flat-04, lane-09 and top-12 are the release layout, built from a clean clone of commit
 e16cb7f and signed off at 7344485 (lane) and 637854d (top) (``runs/release-1.0.rst``).
+
+Row lane-10 is the router's final reading of the release layout as the final stage now reads it
+(``runs/lane-10-readings.rst``). Rows lane-11, top-13 and flat-05 are the layout of release 1.0.1 in a
+development build: the lane's whole run with ``--record`` (SIGNOFF PASS, 27 passed, the same figures as
+lane-09 on a byte-identical DEF), and the top's checks that carry recorded figures (size, placement,
+routing, power, slack, constrained, exceptions, sdc) with ``--record``, on the top laid out again over the
+lane's timing views written without the router's aim.
