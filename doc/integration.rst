@@ -25,7 +25,7 @@ edge. ``make pin-map`` writes it from the top's final DEF with
 run and the commit that it came from. The supply pins are left out of it and
 are described under Supply and package.
 
-Every figure in the following table is from run top-12. The
+Every figure in the following table is from run top-14 (release 1.0.1). The
 pitch column gives the commonest step along the edge and its range.
 
 ======================  ====  ====  ======  ================================================  ============================  ==============
