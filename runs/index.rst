@@ -38,6 +38,9 @@ lane-10    final reading as the sign-off reads         routed      +24.2       0
 lane-11    lane-10's layout, whole run (--record)      sign-off    +18.6       0           +9.7          0         0           12,859
 top-13     top over aim-free views (--record)          sign-off    +15.7       0           +3.0          0         0           112,499 (die)
 flat-05    flat, lane-11 and top-13                    flat        +11.9       0           +6.8          n/a       n/a         n/a
+flat-06    flat, release 1.0.1 build                   flat        +11.9       0           +6.8          n/a       n/a         n/a
+lane-12    release 1.0.1, whole sign-off (--release)   sign-off    +18.6       0           +9.7          0         0           12,859
+top-14     release 1.0.1, whole sign-off (--release)   sign-off    +15.7       0           +3.0          0         0           112,499 (die)
 =========  ==========================================  ==========  ==========  ==========  ============  ========  ==========  =================
 
 Rows lane-01 to top-04 were made on earlier versions of the RTL, before it was committed. Rows
@@ -63,3 +66,6 @@ development build: the lane's whole run with ``--record`` (SIGNOFF PASS, 27 pass
 lane-09 on a byte-identical DEF), and the top's checks that carry recorded figures (size, placement,
 routing, power, slack, constrained, exceptions, sdc) with ``--record``, on the top laid out again over the
 lane's timing views written without the router's aim.
+
+Rows flat-06, lane-12 and top-14 are release 1.0.1, built from a clean clone of commit e8b22aa and
+signed off there with ``--release`` (``runs/release-1.0.1.rst``).
