@@ -79,3 +79,8 @@ flat timing. Both still pass.
 Not run for this release: ``make lane-readings`` on the release build (it was run on the same layout in
 ``lane-10``), and ``make handoff``, whose views would differ from those of release 1.0 in the lane's
 Liberty and the top's netlist, SPEF and GDS.
+
+CI. With the release committed (3c04d38) and nothing else running on the machine, a clean clone passed
+``.ci/run`` with an empty ``HOME`` in 1,231 s (21 minutes), where 1.0 had taken about 32 minutes with the
+two levels' function checks one after the other. The top's mutants check, 18 minutes, is now the longest
+branch, beside the flow and its netlist checks.
