@@ -12,6 +12,10 @@ LANE_LEF = $(LANE_ABSTRACT)/ifec_lane.lef
 LANE_LIB_SS = $(LANE_ABSTRACT)/ifec_lane_SS.lib
 LANE_LIB_FF = $(LANE_ABSTRACT)/ifec_lane_FF.lib
 
+# Every step of the top reads the lane's views, so each stamp holds their content. They are built first (an
+# order-only prerequisite of the stamp), and their dates redo nothing.
+TOP_VIEWS = $(LANE_LEF) $(LANE_LIB_SS) $(LANE_LIB_FF)
+
 # the router's own options
 TOP_HOOKS ?= tools/top_hooks.tcl
 
@@ -31,7 +35,8 @@ endef
 top_command = $(TOP_ENV) $(4) TOP_INPUT=$(2) TOP_STEP=$(1) $(PNR) $(TOP_SCRIPTS)/$(3)
 
 # its stamp (flow/stamps.mk): step, input, script, more environment, the other sources it reads
-top_stamp = $(call stamp,$(TOP)/stamps/$(1).sha,$(sort $(TOP_SCRIPTS)/$(3) $(TOP_SCRIPTS)/load.tcl flow/reports.tcl $(TOP_SDC) $(TOP_HOOKS) $(5)),$(call top_command,$(1),$(2),$(3),$(4)))
+top_stamp = $(call stamp,$(TOP)/stamps/$(1).sha,$(sort $(TOP_SCRIPTS)/$(3) $(TOP_SCRIPTS)/load.tcl flow/reports.tcl $(TOP_SDC) $(TOP_HOOKS) $(TOP_VIEWS) $(5)),$(call top_command,$(1),$(2),$(3),$(4)))$(eval \
+  $(TOP)/stamps/$(1).sha: | $(TOP_VIEWS))
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds top-check top-early top-picture top-clean
 
@@ -57,8 +62,9 @@ TOP_SYNTH_COMMAND = $(SYNTH_RUN) -top ifec_top -files $(TOP)/sources.f -blackbox
   -sdc $(TOP_SDC) -netlist $(TOP)/1_synth.v -reports $(TOP)/reports/synth -libs "$(LIBS_SS)" -macro_libs $(LANE_LIB_SS) \
   -lefs "$(TECH_LEF) $(CELL_LEFS) $(LANE_LEF)" -rc $(RC_TCL) -slvt_max $(TOP_SLVT_MAX)
 
-$(call stamp,$(TOP)/stamps/1_synth.sha,$(TOP_SOURCES) $(TOP_SDC) $(SYNTH_SCRIPT),$(TOP_SYNTH_COMMAND))
-$(TOP)/1_synth.v: $(TOP)/sources.f $(LANE_LIB_SS) $(LANE_LEF) $(TOP)/stamps/1_synth.sha
+$(call stamp,$(TOP)/stamps/1_synth.sha,$(TOP_SOURCES) $(TOP_SDC) $(SYNTH_SCRIPT) $(LANE_LIB_SS) $(LANE_LEF),$(TOP_SYNTH_COMMAND))
+$(TOP)/stamps/1_synth.sha: | $(LANE_LIB_SS) $(LANE_LEF)
+$(TOP)/1_synth.v: $(TOP)/sources.f $(TOP)/stamps/1_synth.sha
 	@mkdir -p $(TOP_LOGS) $(TOP)/reports/synth
 	@echo "1_synth: $(TOP_LOGS)/1_synth.log"
 	@$(TOP_SYNTH_COMMAND) > $(TOP_LOGS)/1_synth.log 2>&1 \
@@ -67,7 +73,7 @@ $(TOP)/1_synth.v: $(TOP)/sources.f $(LANE_LIB_SS) $(LANE_LEF) $(TOP)/stamps/1_sy
 
 # floorplan, scan flops and grid
 $(call top_stamp,2_1_floorplan,$(TOP)/1_synth.v,floorplan.tcl,,$(TOP_SCRIPTS)/load.tcl $(TOP_SDC))
-$(TOP)/2_1_floorplan.odb: $(TOP)/1_synth.v $(LANE_LEF) $(LANE_LIB_FF) $(TOP)/stamps/2_1_floorplan.sha
+$(TOP)/2_1_floorplan.odb: $(TOP)/1_synth.v $(TOP)/stamps/2_1_floorplan.sha
 	$(call top_step,2_1_floorplan,$<,floorplan.tcl)
 
 $(call top_stamp,2_2_scan,$(TOP)/2_1_floorplan.odb,scan.tcl,,)
@@ -113,8 +119,9 @@ LANE_GDS ?= $(BUILD)/ifec_lane/6_final.gds
 TOP_GDS_COMMAND = $(PYTHON) flow/gds.py --def $(TOP)/6_final.def --tech $(KLAYOUT_TECH) \
   --lef $(TECH_LEF) $(CELL_LEFS) $(LANE_LEF) --gds $(CELL_GDS) $(LANE_GDS) --allow-empty 'fake.*' --out $(TOP)/6_final.gds
 
-$(call stamp,$(TOP)/stamps/gds.sha,flow/gds.py,$(TOP_GDS_COMMAND))
-$(TOP)/6_final.gds: $(TOP)/6_final.odb $(LANE_GDS) $(TOP)/stamps/gds.sha
+$(call stamp,$(TOP)/stamps/gds.sha,flow/gds.py $(LANE_GDS),$(TOP_GDS_COMMAND))
+$(TOP)/stamps/gds.sha: | $(LANE_GDS)
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(TOP)/stamps/gds.sha
 	@echo "6_final.gds: $(TOP_LOGS)/6_final_gds.log"
 	@$(TOP_GDS_COMMAND) > $(TOP_LOGS)/6_final_gds.log 2>&1 || { tail -n 30 $(TOP_LOGS)/6_final_gds.log; exit 1; }
 

@@ -20,7 +20,13 @@ fi
 
 new="settings ${STAMP_SETTINGS:-}"
 if [[ ${#sources[@]} -gt 0 ]]; then
-  sums=$(sha256sum -- "${sources[@]}") || { echo "stamp.sh: $stamp: a source of the stage is missing" >&2; exit 1; }
+  # Under a dry run a source that an earlier stage would build (a lane view) may not exist yet: its line is
+  # left out, which shows the stage as due.
+  if [[ -n $dry ]]; then
+    sums=$(sha256sum -- "${sources[@]}" 2> /dev/null || true)
+  else
+    sums=$(sha256sum -- "${sources[@]}") || { echo "stamp.sh: $stamp: a source of the stage is missing" >&2; exit 1; }
+  fi
   new+=$'\n'$sums
 fi
 

@@ -53,11 +53,23 @@ check "sources touched and a makefile's comment redo nothing" - "" --
 # 2. changed content redoes its stage and the ones after it, even with an old date
 echo "# changed" >> "$work"/flow/lane/place.tcl
 touch -d 2000-01-01 "$work"/flow/lane/place.tcl
-check "a changed lane script with an old date redoes its stage and after" \
+check "a changed lane script with an old date redoes its stage and after, and no top stage on views of the same content" \
   "ifec_lane/3_2_place.odb ifec_lane/4_cts.odb ifec_lane/6_final.odb ifec_lane/6_final.gds
-   ifec_lane/abstract/ifec_lane_SS.lib ifec_top/1_synth.v ifec_top/6_final.gds" \
-  "ifec_lane/1_synth.v ifec_lane/3_1_stitch.odb ifec_top/sources.f" --
+   ifec_lane/abstract/ifec_lane_SS.lib" \
+  "ifec_lane/1_synth.v ifec_lane/3_1_stitch.odb ifec_top/sources.f ifec_top/1_synth.v ifec_top/2_1_floorplan.odb
+   ifec_top/6_final.odb ifec_top/6_final.gds" --
 check "and once redone, nothing more" - "" --
+
+# 3. a lane view of new content redoes the top from the first stage that reads it
+echo "changed" >> "$build"/ifec_lane/abstract/ifec_lane_FF.lib
+check "a changed fast view redoes the top from its floorplan" \
+  "ifec_top/2_1_floorplan.odb ifec_top/4_cts.odb ifec_top/6_final.odb ifec_top/6_final.gds" \
+  "ifec_top/1_synth.v ifec_lane/6_final.odb ifec_lane/abstract/ifec_lane_FF.lib" --
+echo "changed" >> "$build"/ifec_lane/abstract/ifec_lane_SS.lib
+check "a changed slow view redoes the top from its synthesis" "ifec_top/1_synth.v ifec_top/6_final.gds" \
+  "ifec_lane/6_final.odb" --
+echo "changed" >> "$build"/ifec_lane/6_final.gds
+check "a changed lane GDS redoes the top's GDS alone" "ifec_top/6_final.gds" "ifec_top/6_final.odb" --
 
 echo "// changed" >> "$work"/rtl/ahb_regs.sv
 touch -d 2000-01-01 "$work"/rtl/ahb_regs.sv
@@ -65,7 +77,7 @@ check "changed RTL of the top redoes the top's synthesis and after, no lane stag
   "ifec_top/1_synth.v ifec_top/2_1_floorplan.odb ifec_top/6_final.gds" \
   "ifec_lane/1_synth.v ifec_lane/6_final.gds ifec_lane/abstract/ifec_lane.lef ifec_top/sources.f" --
 
-# 3. make -n shows what a changed setting would redo and changes nothing
+# 4. make -n shows what a changed setting would redo and changes nothing
 shown=$(make -C "$work" --no-print-directory -n BUILD="$build" THREADS=3 $targets)
 if grep -q "LANE_STEP=2_1_floorplan" <<< "$shown"; then
   echo "ok: make -n shows the stages a changed setting redoes"
@@ -74,10 +86,10 @@ else
 fi
 check "and the next run redoes nothing" - "" --
 
-# 4. a changed setting redoes the stages whose command it is in
-check "LANE_SYNTH_EFFORT redoes the lane from synthesis" \
-  "ifec_lane/1_synth.v ifec_lane/2_1_floorplan.odb ifec_lane/6_final.gds ifec_top/1_synth.v" \
-  "ifec_top/sources.f" -- LANE_SYNTH_EFFORT=medium
+# 5. a changed setting redoes the stages whose command it is in
+check "LANE_SYNTH_EFFORT redoes the lane from synthesis, and the top only where the views change" \
+  "ifec_lane/1_synth.v ifec_lane/2_1_floorplan.odb ifec_lane/6_final.gds" \
+  "ifec_top/sources.f ifec_top/1_synth.v" -- LANE_SYNTH_EFFORT=medium
 check "TOP_SLVT_MAX redoes the top from synthesis and no lane stage" \
   "ifec_top/1_synth.v ifec_top/3_place.odb ifec_top/6_final.gds" \
   "ifec_lane/1_synth.v ifec_lane/6_final.odb ifec_top/sources.f" -- LANE_SYNTH_EFFORT=medium TOP_SLVT_MAX=30
@@ -85,7 +97,7 @@ check "THREADS redoes every layout stage" \
   "ifec_lane/2_1_floorplan.odb ifec_lane/5_2_route.odb ifec_top/4_cts.odb" "ifec_top/sources.f" \
   -- LANE_SYNTH_EFFORT=medium TOP_SLVT_MAX=30 THREADS=3
 
-# 5. a missing source fails the stage
+# 6. a missing source fails the stage
 rm "$work"/flow/lane/stripes.tcl
 if redone > /dev/null 2>&1; then
   echo "FAIL: a missing source (flow/lane/stripes.tcl) did not fail"; failed=1
