@@ -13,11 +13,9 @@ save_step
 write_verilog -remove_cells {FILLER* TAPCELL*} $top_dir/$step.v
 
 # extraction
-# The rules hold no via resistance, so each cut layer takes the platform's value per cut (its setRC
-# figures, in ohms). The kit has one set of rules, and its result serves both corners.
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
+# The kit's rules hold no via resistance, and the router's extraction takes none from the technology either
+# (a resistance set on each cut layer left the SPEF byte-identical), so vias count only in the sign-off's own
+# extraction. The one set of rules serves both corners.
 extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
 foreach corner {slow fast} {
     write_spef $top_dir/$step.$corner.spef
