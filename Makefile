@@ -49,6 +49,7 @@ help:
 	@echo "make stamps-test      show that stages are redone by the content of their inputs, not by dates"
 	@echo "make mutant-proofs    prove that the surviving mutants which no port sequence shows change no output"
 	@echo "make lane-readings    hold the router's final reading of the lane to the sign-off's worst endpoints"
+	@echo "make lane-power-split lane power by class from the sign-off's instance power table"
 	@echo "make ci               model tests, bench checks, the flow through routing at both levels, proofs,"
 	@echo "                      simulations and flat timing on its netlists"
 	@echo "Variables: BUILD=$(BUILD) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)"

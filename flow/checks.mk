@@ -134,3 +134,17 @@ mutant-proofs-lane:
 
 mutant-proofs-top:
 	tests/proofs/top/run_proofs.sh $(BUILD)/proofs/top
+
+# Lane power by class (clock tree, hold buffers, SRAM, the rest), from the sign-off's table of each instance's
+# power at the bench activity and the database that the sign-off read.
+POWER_TABLE ?= $(BUILD)/signoff/ifec_lane/power/instances.tsv
+POWER_DB ?= $(LANE)/6_final.odb
+POWER_OUT ?= $(LANE)/reports/power_split.txt
+
+.PHONY: lane-power-split
+lane-power-split:
+	@mkdir -p $(dir $(POWER_OUT))
+	@TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" SRAM_LEF=$(SRAM_LEF) POWER_DB=$(POWER_DB) POWER_TABLE=$(POWER_TABLE) \
+	  POWER_OUT=$(POWER_OUT) $(PNR) scripts/power_split.tcl > $(POWER_OUT:.txt=.log) 2>&1 \
+	  || { tail -n 20 $(POWER_OUT:.txt=.log); exit 1; }
+	@cat $(POWER_OUT)
