@@ -42,7 +42,7 @@ help:
 	@echo "make lane-equiv top-equiv   prove the last netlist of each level equal to its RTL"
 	@echo "make lane-scan-sim top-scan-sim lane-xsim top-xsim   scan shift and four-state reset simulations"
 	@echo "make flat-timing targets   flat timing across both levels, and the targets the sign-off does not measure"
-	@echo "make lane-hold-classes   hold buffers of the lane by class, with the clock skew of their paths"
+	@echo "make lane-hold-classes top-hold-classes   hold buffers of each level by class, with the clock skew of their paths"
 	@echo "make handoff          GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff, with a"
 	@echo "                      manifest, after the views-check and views-cases checks; make pin-map for doc/pin_map.csv"
 	@echo "make signoff          rebuild both levels to GDS, run the sign-off on each and the project's own checks"

@@ -80,6 +80,21 @@ lane-hold-classes:
 	  || { tail -n 20 $(HOLD_DIR)/hold_classes.log; exit 1; }
 	@cat $(HOLD_DIR)/reports/hold_classes.txt
 
+# the same for the top, whose lanes take the register files' place
+TOP_HOLD_INPUT ?= $(TOP)/6_final.odb
+TOP_HOLD_SPEF ?= $(if $(filter %/6_final.odb,$(TOP_HOLD_INPUT)),$(TOP)/6_final.slow.spef $(TOP)/6_final.fast.spef)
+TOP_HOLD_DIR ?= $(TOP)/hold
+
+.PHONY: top-hold-classes
+top-hold-classes: THREADS = $(HOLD_THREADS)
+top-hold-classes:
+	@mkdir -p $(TOP_HOLD_DIR)
+	@echo "hold classes: $(TOP_HOLD_DIR)/hold_classes.log"
+	@$(TOP_ENV) TOP_CLOCK_TREE=1 TOP_DIR=$(TOP_HOLD_DIR) TOP_INPUT=$(TOP_HOLD_INPUT) TOP_STEP=hold_classes HOLD_LEVEL=top \
+	  HOLD_SPEF="$(TOP_HOLD_SPEF)" HOLD_LOGS=$(TOP_LOGS) $(PNR) scripts/hold_buffers.tcl > $(TOP_HOLD_DIR)/hold_classes.log 2>&1 \
+	  || { tail -n 20 $(TOP_HOLD_DIR)/hold_classes.log; exit 1; }
+	@cat $(TOP_HOLD_DIR)/reports/hold_classes.txt
+
 # The flow's final setup reading of the routed lane against the sign-off's, at the sign-off's 200 worst endpoints
 # of func at SS. READINGS_AIM=router reads as the repairs do, which the check must fail.
 READINGS_SIGNOFF ?= $(BUILD)/signoff/ifec_lane/timing/func/SS/sta.tsv

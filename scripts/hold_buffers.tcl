@@ -1,9 +1,22 @@
-source [file join [file dirname [info script]] .. flow lane load.tcl]
+# The top is read with its own scripts, and its lanes take the place of the lane's register files.
+set top [expr {[info exists env(HOLD_LEVEL)] && $env(HOLD_LEVEL) eq "top"}]
+if {$top} {
+    source [file join [file dirname [info script]] .. flow top load.tcl]
+    set database $env(TOP_INPUT)
+    set macro lane
+} else {
+    source [file join [file dirname [info script]] .. flow lane load.tcl]
+    set database $env(LANE_INPUT)
+    set macro sram
+}
 
 # parasitics
-# The final database is read with its own extraction. Earlier ones are estimated from placement.
+# The final database is read with its own extraction, one file a corner or one for both. Earlier ones are
+# estimated from placement.
 if {[info exists env(HOLD_SPEF)] && $env(HOLD_SPEF) ne ""} {
-    foreach corner {slow fast} { read_spef -corner $corner $env(HOLD_SPEF) }
+    set files $env(HOLD_SPEF)
+    if {[llength $files] == 1} { lappend files [lindex $files 0] }
+    foreach corner {slow fast} file $files { read_spef -corner $corner $file }
 } else {
     estimate_parasitics -placement
 }
@@ -17,7 +30,7 @@ foreach inst [$block getInsts] {
 }
 
 # count against the stage logs up to this database
-set stage [file rootname [file tail $env(LANE_INPUT)]]
+set stage [file rootname [file tail $database]]
 set logged 0
 set logs {}
 foreach log [lsort [glob -nocomplain -directory $env(HOLD_LOGS) {[0-9]_*.log}]] {
@@ -34,22 +47,23 @@ if {[dict size $buffers] > $logged} {
 
 # leaf driver and clock gate of every clock pin
 set tree [dict create]
-set queue [list [list [[$block findBTerm core_clk] getNet] none]]
+set clock_ports [lsort -unique [concat {*}[lmap clock [all_clocks] { lmap port [get_property $clock sources] { get_full_name $port } }]]]
+set queue [lmap port $clock_ports { list [[$block findBTerm $port] getNet] none $port }]
 while {$queue ne {}} {
     set queue [lassign $queue entry]
-    lassign $entry net gate
+    lassign $entry net gate port
     set driver [$net getFirstOutput]
-    set leaf [expr {$driver eq "NULL" ? "core_clk" : [[$driver getInst] getName]}]
+    set leaf [expr {$driver eq "NULL" ? $port : [[$driver getInst] getName]}]
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
         if {[regexp {^(BUF|INV|CKINV)} $master]} {
-            lappend queue [list [[$inst getFirstOutput] getNet] $gate]
+            lappend queue [list [[$inst getFirstOutput] getNet] $gate $port]
             continue
         }
         if {[string match ICG* $master]} {
-            lappend queue [list [[$inst getFirstOutput] getNet] [$inst getName]]
+            lappend queue [list [[$inst getFirstOutput] getNet] [$inst getName] $port]
         }
         set pin [sta::db_to_sta_pin $iterm]
         dict lappend tree [$inst getName] [list $pin $leaf $gate [get_property $pin arrival_min_rise]]
@@ -61,7 +75,7 @@ while {$queue ne {}} {
 set port_registers [dict create]
 set queue {}
 foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] eq "SIGNAL" && [$bterm getNet] ne "NULL" && [$bterm getName] ne "core_clk"} {
+    if {[$bterm getSigType] eq "SIGNAL" && [$bterm getNet] ne "NULL" && [$bterm getName] ni $clock_ports} {
         lappend queue [list [$bterm getNet] [$bterm getIoType]]
     }
 }
@@ -136,7 +150,7 @@ proc buffer_delay {end} {
 
 # worst hold path through every sink, at FF and at SS
 set margin 5
-set enabled [expr {[info exists env(HOLD_CLASSES)] ? $env(HOLD_CLASSES) : {sram scan port functional}}]
+set enabled [expr {[info exists env(HOLD_CLASSES)] ? $env(HOLD_CLASSES) : [list $macro scan port functional]}]
 set paths [dict create]
 dict for {name loads} $sinks {
     foreach pin $loads {
@@ -157,14 +171,14 @@ dict for {name loads} $sinks {
 
         # the first class that fits, in this order
         set fits [dict create \
-            sram [expr {$stop_cell ne "" && [[$stop_cell getMaster] isBlock]}] \
+            $macro [expr {$stop_cell ne "" && [[$stop_cell getMaster] isBlock]}] \
             scan [expr {$stop_cell ne "" && [get_property $stop lib_pin_name] eq "SI"}] \
             port [expr {$start_cell eq "" || $stop_cell eq "" || [dict exists $port_registers $start_name] \
                 || [dict exists $port_registers $stop_name]}] \
             functional [expr {[dict exists $tree $start_name] && [dict exists $tree $stop_name] \
                 && ![[$stop_cell getMaster] isBlock]}]]
         set class unclassified
-        foreach candidate {sram scan port functional} {
+        foreach candidate [list $macro scan port functional] {
             if {$candidate in $enabled && [dict get $fits $candidate]} {
                 set class $candidate
                 break
@@ -219,7 +233,7 @@ dict for {name loads} $sinks {
 }
 
 # Each buffer takes the first class among the paths that it serves, and the cause of the worst of them.
-set order {sram scan port functional unclassified}
+set order [list $macro scan port functional unclassified]
 set causes {tree derate reference short slow met}
 set chosen [dict create]
 set chains [dict create]
@@ -256,7 +270,7 @@ proc mean {values} {
 
 # report
 set report [open $reports/$step.txt w]
-puts $report "database $env(LANE_INPUT)"
+puts $report "database $database"
 puts $report "parasitics [expr {[info exists env(HOLD_SPEF)] && $env(HOLD_SPEF) ne {} ? $env(HOLD_SPEF) : {estimated from placement}}]"
 puts $report "hold buffers [dict size $buffers], against $logged inserted by the logs up to $stage ([join $logs {, }])"
 puts $report "chains [dict size $chains], longest [tcl::mathfunc::max 0 {*}[lmap chain [dict values $chains] { lindex $chain 1 }]] buffers"
