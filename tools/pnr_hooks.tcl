@@ -15,14 +15,14 @@ proc lane_failing_paths {file} {
 # Repairs keep the gates of synchronous resets, so that the equivalence checks still find each register's reset.
 set_opt_config -keep_reset_gates 1
 
-# Behind the clock tree, timing and repairs take the aim's coupling factor on top of the tables. The sign-off
-# reads the tables alone, so the aim is a margin, about 60 ps at the lane's 200 worst endpoints (run lane-10).
+# The aim (set_signoff_aim) adds a coupling factor and a share on late data that the sign-off, which reads the
+# tables alone, does not model: about 60 ps at the lane's 200 worst endpoints (run lane-10). No step sets it any
+# more; lane-readings sets it once, to show that its check fails on that reading.
 proc lane_signoff_aim {} {
     set_signoff_aim
 }
 
-# The aim is kept in the database. The final reports and the timing views read the layout as the sign-off
-# does, so they turn it off.
+# Every step behind the clock tree reads the layout as the sign-off does.
 proc lane_plain_reading {} {
     set_signoff_aim -off
 }
@@ -39,9 +39,10 @@ proc lane_clock_tree_options {} {
     return {-clone_clock_gates}
 }
 
-# repair on extracted wires after detailed routing, with new routing and extraction in each round
-proc lane_repair_routed {} {
-    repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+# repair on extracted wires after detailed routing, with new routing and extraction in each round, keeping the
+# flow's setup margin (ps) in hand
+proc lane_repair_routed {setup_margin} {
+    repair_routed_timing -setup_margin $setup_margin -extract_args [list -ext_model_file $::env(RCX_RULES)] \
         -design_args {-case_ports -slew_margin 10 -cap_margin 10}
 }
 
