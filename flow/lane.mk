@@ -13,8 +13,14 @@ LANE_SLVT_MAX = 32
 LANE_SYNTH_EFFORT = high
 LANE_SYNTH_DERATE = 1.15
 
+# Setup margin of the repairs behind the clock tree, in ps. The steps read the layout by the tables alone, as the
+# sign-off does, and at the sign-off's 200 worst endpoints of the routed lane that reading came out 2.2 ps below
+# the sign-off's on average and at most 5.7 ps above it (run lane-10). 10 ps covers the largest gap with 4 ps to
+# spare for what a new layout moves.
+LANE_SETUP_MARGIN ?= 10
+
 # what every layout step is given
-LANE_ENV = LANE_DIR=$(LANE) LANE_SDC=$(LANE_SDC) SIGNOFF_MODE=func PNR_HOOKS=$(PNR_HOOKS) \
+LANE_ENV = LANE_DIR=$(LANE) LANE_SDC=$(LANE_SDC) SIGNOFF_MODE=func PNR_HOOKS=$(PNR_HOOKS) LANE_SETUP_MARGIN=$(LANE_SETUP_MARGIN) \
   TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" SRAM_LEF=$(SRAM_LEF) SRAM_LIB=$(SRAM_LIB) RC_TCL=$(RC_TCL) \
   RCX_RULES=$(RCX_RULES)
 

@@ -6,7 +6,7 @@ read_sdc $env(LANE_SDC)
 set_propagated_clock [all_clocks]
 switch -- $env(READINGS_AIM) {
     plain { if {[llength [info commands lane_plain_reading]]} { lane_plain_reading } }
-    router {}
+    router { lane_signoff_aim }
     default { error "readings: READINGS_AIM is plain or router, not $env(READINGS_AIM)" }
 }
 

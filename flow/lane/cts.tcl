@@ -8,10 +8,14 @@ set_wire_rc -clock -layer M5
 # tree from the south-edge pin
 # Port registers at both ends of the strip must stay within 30 ps of the mean arrival, so skew is bounded well
 # inside that.
+# Copies of a clock gate take the gate's own cell, which is barred from every other step.
 set tree_options [expr {[llength [info commands lane_clock_tree_options]] ? [lane_clock_tree_options] : {}}]
+set gate_cells [get_lib_cells ICGx*]
+unset_dont_use $gate_cells
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -max_skew 20 -max_slew 45 {*}$tree_options
+set_dont_use $gate_cells
 set_propagated_clock [all_clocks]
 
 # chains again, leaf by leaf
@@ -22,7 +26,6 @@ puts "restitch: [restitch_by_leaf $block] scan inputs moved"
 set ::clock_tree_built 1
 read_sdc $env(LANE_SDC)
 set_propagated_clock [all_clocks]
-if {[llength [info commands lane_signoff_aim]]} { lane_signoff_aim }
 estimate_parasitics -placement
 
 report_clock_skew > $reports/$step.skew.txt
@@ -30,8 +33,8 @@ report_clock_latency -include_internal_latency > $reports/$step.latency.txt
 
 # setup at SS, then hold at both corners
 if {[llength [info commands lane_repair_design]]} { lane_repair_design } else { repair_design }
-repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_timing -setup -setup_margin $::lane_setup_margin
+lane_repair_hold 5
 detailed_placement
 check_placement
 estimate_parasitics -placement

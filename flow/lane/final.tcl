@@ -19,7 +19,7 @@ foreach corner {slow fast} { read_spef -corner $corner $env(LANE_DIR)/$step.spef
 
 # sign-off's reading
 # The SDC is read again on the extracted wires, so that port budgets count from the registers' mean arrival on
-# them, and the router's aim is turned off.
+# them.
 read_sdc $env(LANE_SDC)
 set_propagated_clock [all_clocks]
 if {[llength [info commands lane_plain_reading]]} { lane_plain_reading }

@@ -9,8 +9,8 @@ global_route -congestion_report_file $reports/$step.congestion.rpt -verbose
 estimate_parasitics -global_routing
 global_route -start_incremental
 if {[llength [info commands lane_repair_design]]} { lane_repair_design } else { repair_design }
-repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_timing -setup -setup_margin $::lane_setup_margin
+lane_repair_hold 5
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/$step.congestion_repaired.rpt
 check_placement

@@ -36,11 +36,19 @@ set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* SDFL* DHL* DLL*}
 # the router's own options, where the build gives them
 if {[info exists env(PNR_HOOKS)] && $env(PNR_HOOKS) ne ""} { source $env(PNR_HOOKS) }
 if {[llength [info commands lane_extraction_rules]]} { lane_extraction_rules $env(RCX_RULES) }
-# The timing views are written as the sign-off reads the layout, without the aim that the database keeps.
-if {$::clock_tree_built && [info exists env(LANE_TIMING_VIEW)]} {
-    if {[llength [info commands lane_plain_reading]]} { lane_plain_reading }
-} elseif {$::clock_tree_built && [llength [info commands lane_signoff_aim]]} {
-    lane_signoff_aim
+# Behind the clock tree every step reads the layout as the sign-off does, by the tables alone: no aim is kept in
+# the database. Setup repairs keep LANE_SETUP_MARGIN (ps) in hand instead, derived in flow/lane.mk from the gap
+# between the router's final reading and the sign-off's.
+if {$::clock_tree_built && [llength [info commands lane_plain_reading]]} { lane_plain_reading }
+set ::lane_setup_margin [expr {[info exists env(LANE_SETUP_MARGIN)] ? $env(LANE_SETUP_MARGIN) : 0}]
+
+# Hold repair may also take the library's hold cells (HB1 to HB4), whose one delay does the work of a chain of
+# buffers. The bar on the smallest cells stays for every other repair.
+proc lane_repair_hold {margin} {
+    set hold_cells [get_lib_cells HB*xp67_ASAP7*]
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $margin
+    set_dont_use $hold_cells
 }
 
 set step $env(LANE_STEP)

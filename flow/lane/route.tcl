@@ -4,7 +4,7 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 detailed_route -output_drc $reports/$step.drc.rpt -verbose 1
 
 # timing repair on extracted wires, where the router offers it
-if {[llength [info commands lane_repair_routed]]} { lane_repair_routed }
+if {[llength [info commands lane_repair_routed]]} { lane_repair_routed $::lane_setup_margin }
 
 # Violations left by the router are counted from a fresh check of the finished wires.
 detailed_route -check_only -output_drc $reports/$step.check.rpt
