@@ -24,6 +24,20 @@ estimate_parasitics -global_routing
 if {[llength [info commands top_repair_design]]} { top_repair_design } else { repair_design }
 repair_timing -setup
 repair_timing -hold -hold_margin 5
+
+# hold in shift
+# scan_en is held low in func, so its own paths to the scan flops and clock gates are timed only in shift. The
+# shift constraints are read for one more hold repair, then func again. Constraints read later add to the
+# earlier ones, so the case analysis on scan_en is taken off first.
+unset_case_analysis [get_ports scan_en]
+set ::SIGNOFF_MODE shift
+read_sdc $env(TOP_SDC)
+set_propagated_clock [all_clocks]
+repair_timing -hold -hold_margin 5
+set ::SIGNOFF_MODE func
+read_sdc $env(TOP_SDC)
+set_propagated_clock [all_clocks]
+
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/$step.congestion_repaired.rpt
 check_placement
