@@ -163,3 +163,16 @@ lane-power-split:
 	  POWER_OUT=$(POWER_OUT) $(PNR) scripts/power_split.tcl > $(POWER_OUT:.txt=.log) 2>&1 \
 	  || { tail -n 20 $(POWER_OUT:.txt=.log); exit 1; }
 	@cat $(POWER_OUT)
+
+# The soft bits' earliest arrival at each lane's pins against that lane's mean early clock arrival, from flat
+# timing at FF of the final netlists (Port budgets, soft minimum from the top's layout).
+SOFT_OUT ?= $(FLAT)/soft_arrivals.txt
+
+.PHONY: flat-soft-arrivals
+flat-soft-arrivals: THREADS = $(FLAT_THREADS)
+flat-soft-arrivals:
+	@mkdir -p $(FLAT)/logs
+	@FLAT_LIBS="$(LIBS_FF)" SRAM_LIB=$(SRAM_LIB) LANE_NETLIST=$(LANE_NETLIST) TOP_NETLIST=$(TOP_NETLIST) \
+	  LANE_SPEF=$(LANE_SPEF_FF) TOP_SPEF=$(TOP_SPEF_FF) TOP_SDC=$(FLAT_SDC) SOFT_OUT=$(SOFT_OUT) \
+	  $(PNR) scripts/soft_arrivals.tcl > $(FLAT)/logs/soft_arrivals.log 2>&1 || { tail -n 20 $(FLAT)/logs/soft_arrivals.log; exit 1; }
+	@cat $(SOFT_OUT)
