@@ -29,7 +29,9 @@ set classes {clock hold sram logic}
 foreach class $classes {
     dict set power $class 0.0
     dict set count $class 0
+    dict set area $class 0.0
 }
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set table [open $env(POWER_TABLE)]
 if {[gets $table] ne "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"} {
     error "power_split: $env(POWER_TABLE) does not start with the heading of an instance power table"
@@ -62,6 +64,8 @@ while {[gets $table line] >= 0} {
     }
     dict set power $class [expr {[dict get $power $class] + $total}]
     dict incr count $class
+    set master [$inst getMaster]
+    dict set area $class [expr {[dict get $area $class] + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 close $table
 
@@ -78,11 +82,12 @@ set report [open $env(POWER_OUT) w]
 puts $report "table $env(POWER_TABLE)"
 puts $report "database $env(POWER_DB)"
 puts $report "clock tree: [dict size $clock_cells] cells, $gates of them clock gates"
-puts $report [format "%-8s %8s %10s %7s" class cells mW share]
+puts $report [format "%-8s %8s %10s %10s %7s" class cells "area um2" mW share]
 foreach class $classes {
     set watts [dict get $power $class]
-    puts $report [format "%-8s %8d %10.2f %6.1f%%" $class [dict get $count $class] [expr {$watts * 1e3}] \
-        [expr {100.0 * $watts / $total}]]
+    puts $report [format "%-8s %8d %10.1f %10.2f %6.1f%%" $class [dict get $count $class] [dict get $area $class] \
+        [expr {$watts * 1e3}] [expr {100.0 * $watts / $total}]]
 }
-puts $report [format "%-8s %8d %10.2f" total [tcl::mathop::+ {*}[dict values $count]] [expr {$total * 1e3}]]
+puts $report [format "%-8s %8d %10.1f %10.2f" total [tcl::mathop::+ {*}[dict values $count]] \
+    [tcl::mathop::+ {*}[dict values $area]] [expr {$total * 1e3}]]
 close $report
