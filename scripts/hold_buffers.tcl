@@ -151,11 +151,23 @@ proc buffer_delay {end} {
 # worst hold path through every sink, at FF and at SS
 set margin 5
 set enabled [expr {[info exists env(HOLD_CLASSES)] ? $env(HOLD_CLASSES) : [list $macro scan port functional]}]
+
+# Sinks with no path in func are timed again in shift, where scan_en is a timed input (the top repairs hold
+# in shift too).
 set paths [dict create]
-dict for {name loads} $sinks {
-    foreach pin $loads {
+set all_pins [lsort -unique [concat {*}[dict values $sinks]]]
+foreach mode {func shift} {
+    if {$mode eq "shift"} {
+        set all_pins [lmap pin $all_pins { expr {[dict get $paths [get_full_name $pin] class] eq "unclassified" ? $pin : [continue]} }]
+        if {$all_pins eq {}} break
+        unset_case_analysis [get_ports scan_en]
+        set ::SIGNOFF_MODE shift
+        read_sdc [expr {$top ? $env(TOP_SDC) : $env(LANE_SDC)}]
+        set_propagated_clock [all_clocks]
+    }
+    foreach pin $all_pins {
         set key [get_full_name $pin]
-        if {[dict exists $paths $key]} continue
+        if {$mode eq "func" && [dict exists $paths $key]} continue
         set end [lindex [find_timing_paths -path_delay min -through $pin -scenes fast -group_path_count 1] 0]
         set slow [lindex [find_timing_paths -path_delay min -through $pin -scenes slow -group_path_count 1] 0]
         if {$end eq "" || $slow eq ""} {
