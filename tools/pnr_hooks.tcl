@@ -32,13 +32,6 @@ proc lane_extraction_rules {rules} {
     set_extraction_rules_file -flow $rules
 }
 
-# The slot and array clock gates each drive thousands of registers, so a single gate takes its clock some 250 ps
-# ahead of its registers and leaves the enable path little time. Copies of a gate, each over one cluster, sit
-# deeper in the tree.
-proc lane_clock_tree_options {} {
-    return {-clone_clock_gates}
-}
-
 # repair on extracted wires after detailed routing, with new routing and extraction in each round, keeping the
 # flow's setup margin (ps) in hand
 proc lane_repair_routed {setup_margin} {
