@@ -8,14 +8,11 @@ set_wire_rc -clock -layer M5
 # tree from the south-edge pin
 # Port registers at both ends of the strip must stay within 30 ps of the mean arrival, so skew is bounded well
 # inside that.
-# Copies of a clock gate take the gate's own cell, which is barred from every other step.
-set tree_options [expr {[llength [info commands lane_clock_tree_options]] ? [lane_clock_tree_options] : {}}]
-set gate_cells [get_lib_cells ICGx*]
-unset_dont_use $gate_cells
+# The clock-gate cell stays barred, so the tree makes no copies of the gates: the routed netlist with copies
+# was not proved equal to the RTL (run lane-13).
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -max_skew 20 -max_slew 45 {*}$tree_options
-set_dont_use $gate_cells
+    -max_skew 20 -max_slew 45
 set_propagated_clock [all_clocks]
 
 # chains again, leaf by leaf
