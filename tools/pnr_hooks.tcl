@@ -15,6 +15,10 @@ proc lane_failing_paths {file} {
 # Repairs keep the gates of synchronous resets, so that the equivalence checks still find each register's reset.
 set_opt_config -keep_reset_gates 1
 
+# Every port keeps its own buffer, which the sign-off's electrical check asks for. Without the aim, setup repair
+# took out the lone buffer behind core_rst_n.
+set_opt_config -keep_port_buffers 1
+
 # The aim (set_signoff_aim) adds a coupling factor and a share on late data that the sign-off, which reads the
 # tables alone, does not model: about 60 ps at the lane's 200 worst endpoints (run lane-10). No step sets it any
 # more; lane-readings sets it once, to show that its check fails on that reading.
