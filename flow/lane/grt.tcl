@@ -11,6 +11,20 @@ global_route -start_incremental
 if {[llength [info commands lane_repair_design]]} { lane_repair_design } else { repair_design }
 repair_timing -setup -setup_margin $::lane_setup_margin
 lane_repair_hold 5
+
+# hold in shift
+# scan_en is held low in func, so its own paths to the scan flops and clock gates are timed only in shift. The
+# shift constraints are read for one more hold repair, then func again. Constraints read later add to the
+# earlier ones, so the case analysis on scan_en is taken off first.
+unset_case_analysis [get_ports scan_en]
+set ::SIGNOFF_MODE shift
+read_sdc $env(LANE_SDC)
+set_propagated_clock [all_clocks]
+lane_repair_hold 5
+set ::SIGNOFF_MODE func
+read_sdc $env(LANE_SDC)
+set_propagated_clock [all_clocks]
+
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/$step.congestion_repaired.rpt
 check_placement
