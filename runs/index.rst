@@ -41,6 +41,7 @@ flat-05    flat, lane-11 and top-13                    flat        +11.9       0
 flat-06    flat, release 1.0.1 build                   flat        +11.9       0           +6.8          n/a       n/a         n/a
 lane-12    release 1.0.1, whole sign-off (--release)   sign-off    +18.6       0           +9.7          0         0           12,859
 top-14     release 1.0.1, whole sign-off (--release)   sign-off    +15.7       0           +3.0          0         0           112,499 (die)
+func-03    gate proofs of mutants 98, 99 and 101       function    n/a         n/a         n/a           n/a       n/a         n/a
 =========  ==========================================  ==========  ==========  ==========  ============  ========  ==========  =================
 
 Rows lane-01 to top-04 were made on earlier versions of the RTL, before it was committed. Rows

@@ -1,20 +1,64 @@
 # shared by the runners of tests/proofs/lane and tests/proofs/top; each sets here, root and out first
 
-# copy of one RTL file with each OLD text replaced by NEW; every OLD must occur exactly once
-mutant() {
-  local source=$1 target=$2
-  shift 2
-  cp "$root/rtl/$source" "$target"
+# FILE with each OLD text replaced by NEW; every OLD must occur exactly once
+substitute() {
+  local target=$1
+  shift
   while [ $# -ge 2 ]; do
     local count
     count=$(OLD="$1" perl -0ne 'print scalar(() = /\Q$ENV{OLD}\E/g)' "$target")
     if [ "$count" != 1 ]; then
-      echo "$target: '$1' occurs $count times in rtl/$source" >&2
+      echo "$target: '$1' occurs $count times" >&2
       return 1
     fi
     OLD="$1" NEW="$2" perl -0pi -e 's/\Q$ENV{OLD}\E/$ENV{NEW}/' "$target"
     shift 2
   done
+}
+
+# copy of one RTL file with each OLD text replaced by NEW
+mutant() {
+  local source=$1 target=$2
+  shift 2
+  cp "$root/rtl/$source" "$target"
+  substitute "$target" "$@"
+}
+
+# base names of the SystemVerilog sources among FILES, for read_slang
+sources() {
+  local file names=()
+  for file in "$@"; do
+    case $file in
+      *.sv) names+=("${file##*/}") ;;
+    esac
+  done
+  echo "${names[*]}"
+}
+
+# one proof in out/NAME: depth, engine and yosys script, then the files; runs sby and logs its verdict
+prove_with() {
+  local name=$1 depth=$2 engine=$3 script=$4
+  shift 4
+  local dir=$out/$name
+  {
+    echo "[options]"
+    echo "mode prove"
+    echo "multiclock on"
+    echo "depth $depth"
+    echo
+    echo "[engines]"
+    echo "$engine"
+    echo
+    echo "[script]"
+    echo "$script"
+    echo
+    echo "[files]"
+    printf '%s\n' "$@"
+  } > "$dir/$name.sby"
+
+  local status=0
+  (cd "$dir" && timeout "$proof_seconds" sby -f "$name.sby" > "$dir/sby.log" 2>&1) || status=$?
+  verdict "$name" "$dir" "$status"
 }
 
 # verdict of one sby run in DIR (TIMEOUT when its time limit ended it), logged to results.txt

@@ -15,7 +15,6 @@ source "$here/../common.sh"
 prove() {
   local name=$1 top=$2 depth=$3 cut=$4 rtl_files=$5
   shift 5
-  local dir=$out/$name
   local files=()
   for file in $rtl_files; do
     files+=("$root/rtl/$file")
@@ -23,45 +22,23 @@ prove() {
   files+=("$@" "$here/../proof_clock.v")
 
   local blackboxes="--blackboxed-module proof_clock"
+  local cut_script=""
   if [ "$cut" = cut ]; then
     blackboxes="$blackboxes --blackboxed-module fakeregfile_128x64"
+    cut_script=$(printf '%s\n' "delete t:fakeregfile_128x64" "setundef -undriven -anyseq")
   fi
-  local sources=()
-  for file in "${files[@]}"; do
-    case $file in
-      *.sv) sources+=("${file##*/}") ;;
-    esac
-  done
 
-  {
-    echo "[options]"
-    echo "mode prove"
-    echo "multiclock on"
-    echo "depth $depth"
-    echo
-    echo "[engines]"
-    echo "smtbmc yices"
-    echo
-    echo "[script]"
-    echo "read_slang $blackboxes --top $top ${sources[*]}"
-    echo "read_verilog -formal proof_clock.v"
-    echo "hierarchy -check -top $top"
-    echo "proc"
-    echo "flatten"
-    if [ "$cut" = cut ]; then
-      echo "delete t:fakeregfile_128x64"
-      echo "setundef -undriven -anyseq"
-    fi
-    echo "prep -top $top"
-    echo "setundef -zero -init"
-    echo
-    echo "[files]"
-    printf '%s\n' "${files[@]}"
-  } > "$dir/$name.sby"
-
-  local status=0
-  (cd "$dir" && timeout "$proof_seconds" sby -f "$name.sby" > "$dir/sby.log" 2>&1) || status=$?
-  verdict "$name" "$dir" "$status"
+  local script
+  script=$(printf '%s\n' \
+    "read_slang $blackboxes --top $top $(sources "${files[@]}")" \
+    "read_verilog -formal proof_clock.v" \
+    "hierarchy -check -top $top" \
+    "proc" \
+    "flatten" \
+    ${cut_script:+"$cut_script"} \
+    "prep -top $top" \
+    "setundef -zero -init")
+  prove_with "$name" "$depth" "smtbmc yices" "$script" "${files[@]}"
 }
 
 # counter gate with the given enable (mutants 104 and 107 hold it open)
