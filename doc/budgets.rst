@@ -96,13 +96,14 @@ Minimum delays
     level, about 25 ps at FF) exceeds the switch register's hold time, so 0 ps is the tighter bound.
 
 Soft minimum from the top's layout
-    Flat timing of the 1.0.1 layout (``top-14`` with ``lane-12``, FF, func) puts the earliest soft bit at
-    each lane's pins 8.8 ps (lane 3) to 15.5 ps (lane 1) after the mean early clock arrival
-    at that lane's registers. The top's port buffer (about 14 ps) makes most of it, and the lanes' own
-    arrivals differ by 6.6 ps. A lane minimum of up to 8 ps could therefore be derived. It is not taken,
-    because it removes no hold cell. The soft bits need 13 to 18 ps beyond a minimum of 0 at their input
-    registers (run ``lane-13``), one cell of the library's hold family each, and a lane run with a minimum
-    of 8 ps still needed one for each bit (665 against 659). The minimum stays 0.
+    Flat timing of the 1.0.1 layout (``top-14`` with ``lane-12``, FF, func, ``make flat-soft-arrivals``)
+    puts the earliest soft bit at each lane's pins 8.8 ps (lane 3) to 15.5 ps (lane 1) after the mean
+    early clock arrival at that lane's registers. The top's port buffer (about 14 ps) makes most of it,
+    and the lanes' own arrivals differ by 6.6 ps. A lane minimum of up to 8 ps could therefore be
+    derived. It is not taken, because it removes no hold cell. The soft bits need 11 to 20 ps beyond a
+    minimum of 0 at their input registers (p10 to p90, run ``lane-13``), one cell of the library's hold
+    family each, and a lane run with a minimum of 8 ps still needed one for each bit (665 against 659).
+    The minimum stays 0.
 
 Outline
     The budgets were derived on the 278-row outline. The outline fixed at RTL freeze has 285 rows, 1.89 um
