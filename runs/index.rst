@@ -42,6 +42,10 @@ flat-06    flat, release 1.0.1 build                   flat        +11.9       0
 lane-12    release 1.0.1, whole sign-off (--release)   sign-off    +18.6       0           +9.7          0         0           12,859
 top-14     release 1.0.1, whole sign-off (--release)   sign-off    +15.7       0           +3.0          0         0           112,499 (die)
 func-03    gate proofs of mutants 98, 99 and 101       function    n/a         n/a         n/a           n/a       n/a         n/a
+lane-13    hold, area and power at causes (runs A-E)   routed      +15.5       0           +7.4          0         0           13,185
+lane-14    run E, whole sign-off (--record)            sign-off    +24.0       0           +7.3          0         0           12,264
+top-15     top over lane-14's views (--record)         sign-off    +34.9       0           +8.4          0         0           112,499 (die)
+flat-07    flat, lane-14 and top-15                    flat        +20.1       0           +7.4          n/a       n/a         n/a
 =========  ==========================================  ==========  ==========  ==========  ============  ========  ==========  =================
 
 Rows lane-01 to top-04 were made on earlier versions of the RTL, before it was committed. Rows
@@ -70,3 +74,8 @@ lane's timing views written without the router's aim.
 
 Rows flat-06, lane-12 and top-14 are release 1.0.1, built from a clean clone of commit e8b22aa and
 signed off there with ``--release`` (``runs/release-1.0.1.rst``).
+
+Row lane-13 is the router's final reading of run E, the last of the runs in
+``runs/lane-13-repairs-at-causes.rst``. Rows lane-14, top-15 and flat-07 are that layout in a development
+build: the lane's whole run with ``--record`` (SIGNOFF PASS, 28 passed) and the top's checks that carry
+recorded figures with ``--record`` (``runs/top-15-lane-views-1.1.rst``).
