@@ -46,6 +46,9 @@ lane-13    hold, area and power at causes (runs A-E)   routed      +15.5       0
 lane-14    run E, whole sign-off (--record)            sign-off    +24.0       0           +7.3          0         0           12,264
 top-15     top over lane-14's views (--record)         sign-off    +34.9       0           +8.4          0         0           112,499 (die)
 flat-07    flat, lane-14 and top-15                    flat        +20.1       0           +7.4          n/a       n/a         n/a
+flat-08    flat, release 1.1 build                     flat        +20.1       0           +7.4          n/a       n/a         n/a
+lane-15    release 1.1, whole sign-off (--release)     sign-off    +24.0       0           +7.3          0         0           12,264
+top-16     release 1.1, whole sign-off (--release)     sign-off    +34.9       0           +8.4          0         0           112,499 (die)
 =========  ==========================================  ==========  ==========  ==========  ============  ========  ==========  =================
 
 Rows lane-01 to top-04 were made on earlier versions of the RTL, before it was committed. Rows
@@ -79,3 +82,6 @@ Row lane-13 is the router's final reading of run E, the last of the runs in
 ``runs/lane-13-repairs-at-causes.rst``. Rows lane-14, top-15 and flat-07 are that layout in a development
 build: the lane's whole run with ``--record`` (SIGNOFF PASS, 28 passed) and the top's checks that carry
 recorded figures with ``--record`` (``runs/top-15-lane-views-1.1.rst``).
+
+Rows flat-08, lane-15 and top-16 are release 1.1, built from a clean clone of commit 8b37d36 and signed
+off there with ``--release`` (``runs/release-1.1.rst``).
