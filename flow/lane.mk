@@ -37,7 +37,7 @@ lane_command = $(LANE_ENV) LIBS="$(LIBS_SS)" $(4) LANE_INPUT=$(2) LANE_STEP=$(1)
 # its stamp (flow/stamps.mk): step, input, script, more environment, the other sources it reads
 lane_stamp = $(call stamp,$(LANE)/stamps/$(1).sha,$(sort $(LANE_SCRIPTS)/$(3) $(LANE_SCRIPTS)/load.tcl flow/reports.tcl $(LANE_SDC) $(PNR_HOOKS) $(5)),$(call lane_command,$(1),$(2),$(3),$(4)))
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-gds lane-check lane-early lane-abstract lane-picture lane-clean
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-recover lane-final lane-gds lane-check lane-early lane-abstract lane-picture lane-clean
 
 lane-synth: $(LANE)/1_synth.v
 lane-floorplan: $(LANE)/2_3_pdn.odb
@@ -45,6 +45,7 @@ lane-place: $(LANE)/3_2_place.odb
 lane-cts: $(LANE)/4_cts.odb
 lane-grt: $(LANE)/5_1_grt.odb
 lane-route: $(LANE)/5_2_route.odb
+lane-recover: $(LANE)/5_3_recover.odb
 lane-final: $(LANE)/6_final.odb
 lane-gds: $(LANE)/6_final.gds
 
@@ -83,7 +84,7 @@ $(call lane_stamp,3_1_stitch,$(LANE)/2_3_pdn.odb,stitch.tcl,,flow/scan_chains.tc
 $(LANE)/3_1_stitch.odb: $(LANE)/2_3_pdn.odb $(LANE)/stamps/3_1_stitch.sha
 	$(call lane_step,3_1_stitch,$<,stitch.tcl)
 
-$(call lane_stamp,3_2_place,$(LANE)/3_1_stitch.odb,place.tcl,,$(LANE_SCRIPTS)/load.tcl $(LANE_SDC) $(PNR_HOOKS))
+$(call lane_stamp,3_2_place,$(LANE)/3_1_stitch.odb,place.tcl,,$(LANE_SCRIPTS)/load.tcl $(LANE_SDC) $(PNR_HOOKS) flow/spares.tcl $(LANE_SCRIPTS)/spare_mix.txt)
 $(LANE)/3_2_place.odb: $(LANE)/3_1_stitch.odb $(LANE)/stamps/3_2_place.sha
 	$(call lane_step,3_2_place,$<,place.tcl)
 
@@ -102,9 +103,15 @@ $(call lane_stamp,5_2_route,$(LANE)/5_1_grt.odb,route.tcl,$(LANE_TREE_ENV),$(LAN
 $(LANE)/5_2_route.odb: $(LANE)/5_1_grt.odb $(LANE)/stamps/5_2_route.sha
 	$(call lane_step,5_2_route,$<,route.tcl,$(LANE_TREE_ENV))
 
+# recovery on the routed database: hold buffers that paths no longer need go, and only touched nets are routed
+# again
+$(call lane_stamp,5_3_recover,$(LANE)/5_2_route.odb,recover.tcl,$(LANE_TREE_ENV),$(LANE_SCRIPTS)/load.tcl $(LANE_SDC) $(PNR_HOOKS) flow/recover.tcl)
+$(LANE)/5_3_recover.odb: $(LANE)/5_2_route.odb $(LANE)/stamps/5_3_recover.sha
+	$(call lane_step,5_3_recover,$<,recover.tcl,$(LANE_TREE_ENV))
+
 # fill, netlist and parasitics
-$(call lane_stamp,6_final,$(LANE)/5_2_route.odb,final.tcl,$(LANE_TREE_ENV),$(LANE_SCRIPTS)/load.tcl $(LANE_SDC))
-$(LANE)/6_final.odb: $(LANE)/5_2_route.odb $(LANE)/stamps/6_final.sha
+$(call lane_stamp,6_final,$(LANE)/5_3_recover.odb,final.tcl,$(LANE_TREE_ENV),$(LANE_SCRIPTS)/load.tcl $(LANE_SDC))
+$(LANE)/6_final.odb: $(LANE)/5_3_recover.odb $(LANE)/stamps/6_final.sha
 	$(call lane_step,6_final,$<,final.tcl,$(LANE_TREE_ENV))
 
 $(LANE)/6_final.v $(LANE)/6_final.spef: $(LANE)/6_final.odb

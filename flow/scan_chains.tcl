@@ -71,10 +71,10 @@ proc report_chain {channel heading order} {
     }
 }
 
-# tie cells left without a load
+# tie cells left without a load, spares aside
 proc remove_idle_ties {block} {
     foreach inst [$block getInsts] {
-        if {![string match TIE* [[$inst getMaster] getName]]} continue
+        if {![string match TIE* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
         set net [[$inst getFirstOutput] getNet]
         if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
             odb::dbInst_destroy $inst
@@ -211,13 +211,13 @@ proc buffer_input {net chain} {
     error "restitch: chain $chain: a buffer without an input"
 }
 
-# buffers and inverters left without a load
+# buffers and inverters left without a load, spares aside
 proc remove_idle_buffers {block} {
     set removed 1
     while {$removed} {
         set removed 0
         foreach inst [$block getInsts] {
-            if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+            if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
             set out [$inst getFirstOutput]
             if {$out eq "NULL"} continue
             set net [$out getNet]

@@ -38,7 +38,7 @@ top_command = $(TOP_ENV) $(4) TOP_INPUT=$(2) TOP_STEP=$(1) $(PNR) $(TOP_SCRIPTS)
 top_stamp = $(call stamp,$(TOP)/stamps/$(1).sha,$(sort $(TOP_SCRIPTS)/$(3) $(TOP_SCRIPTS)/load.tcl flow/reports.tcl $(TOP_SDC) $(TOP_HOOKS) $(TOP_VIEWS) $(5)),$(call top_command,$(1),$(2),$(3),$(4)))$(eval \
   $(TOP)/stamps/$(1).sha: | $(TOP_VIEWS))
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds top-check top-early top-picture top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-recover top-final top-gds top-check top-early top-picture top-clean
 
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_3_pdn.odb
@@ -46,6 +46,7 @@ top-place: $(TOP)/3_place.odb
 top-cts: $(TOP)/4_cts.odb
 top-grt: $(TOP)/5_1_grt.odb
 top-route: $(TOP)/5_2_route.odb
+top-recover: $(TOP)/5_3_recover.odb
 top-final: $(TOP)/6_final.odb
 top-gds: $(TOP)/6_final.gds
 
@@ -89,7 +90,7 @@ $(call top_stamp,3_1_stitch,$(TOP)/2_3_pdn.odb,stitch.tcl,,flow/scan_chains.tcl)
 $(TOP)/3_1_stitch.odb: $(TOP)/2_3_pdn.odb $(TOP)/stamps/3_1_stitch.sha
 	$(call top_step,3_1_stitch,$<,stitch.tcl)
 
-$(call top_stamp,3_place,$(TOP)/3_1_stitch.odb,place.tcl,,$(TOP_HOOKS))
+$(call top_stamp,3_place,$(TOP)/3_1_stitch.odb,place.tcl,,$(TOP_HOOKS) flow/spares.tcl $(TOP_SCRIPTS)/spare_mix.txt)
 $(TOP)/3_place.odb: $(TOP)/3_1_stitch.odb $(TOP)/stamps/3_place.sha
 	$(call top_step,3_place,$<,place.tcl)
 
@@ -108,9 +109,16 @@ $(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb $(TOP)/stamps/5_2_route.sha
 	$(call top_step,5_2_route,$<,route.tcl,TOP_CLOCK_TREE=1)
 	@cat $(TOP)/reports/5_2_route.violations.txt
 
+# recovery on the routed database: hold buffers that paths no longer need go, and only touched nets are routed
+# again
+$(call top_stamp,5_3_recover,$(TOP)/5_2_route.odb,recover.tcl,TOP_CLOCK_TREE=1,$(TOP_HOOKS) flow/recover.tcl)
+$(TOP)/5_3_recover.odb: $(TOP)/5_2_route.odb $(TOP)/stamps/5_3_recover.sha
+	$(call top_step,5_3_recover,$<,recover.tcl,TOP_CLOCK_TREE=1)
+	@cat $(TOP)/reports/5_3_recover.violations.txt
+
 # fill, netlist and parasitics at both corners
-$(call top_stamp,6_final,$(TOP)/5_2_route.odb,final.tcl,TOP_CLOCK_TREE=1,$(TOP_SCRIPTS)/clock_lanes.tcl $(TOP_HOOKS))
-$(TOP)/6_final.odb: $(TOP)/5_2_route.odb $(TOP)/stamps/6_final.sha
+$(call top_stamp,6_final,$(TOP)/5_3_recover.odb,final.tcl,TOP_CLOCK_TREE=1,$(TOP_SCRIPTS)/clock_lanes.tcl $(TOP_HOOKS))
+$(TOP)/6_final.odb: $(TOP)/5_3_recover.odb $(TOP)/stamps/6_final.sha
 	$(call top_step,6_final,$<,final.tcl,TOP_CLOCK_TREE=1)
 
 # GDS: the top streamed from its DEF, with the kit's cells and the lane's own GDS

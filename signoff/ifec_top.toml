@@ -17,6 +17,15 @@ synth = "build/ifec_top/1_synth.v"
 def = "build/ifec_top/6_final.def"
 gds = "build/ifec_top/6_final.gds"
 
+# The recovery stage edits the routed database: it removes hold buffers whose paths meet hold without them,
+# may add hold cells where a path opened, and routes only the nets that it touched. Every other cell keeps
+# its place, and pins, clock tree and logic stay as routed.
+[frozen]
+start = "build/ifec_top/5_2_route.def"
+keep = ["pins", "pin_order", "outline", "clock_tree", "logic", "placement"]
+except = ["hold*"]
+reason = "hold buffers (named hold<N> by the repair) are removed from the routed layout, or added where a path opened"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ifec_top.sdc"]

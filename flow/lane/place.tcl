@@ -7,6 +7,13 @@ buffer_ports -inputs -outputs
 # placement
 set density [expr {[info exists env(PLACE_DENSITY)] ? $env(PLACE_DENSITY) : 0.68}]
 global_placement -timing_driven -density $density
+
+# spare groups
+# The lattice's diagonal half (15 by 12.8 um) is 19.7 um, and 5 um of the 25 um reach is left for the group's own
+# width and legalisation.
+source [file join [file dirname [info script]] .. spares.tcl]
+add_spares [ord::get_db_block] 21.0 [file join [file dirname [info script]] spare_mix.txt] \
+    $reports/$step.spare_groups.tsv
 estimate_parasitics -placement
 if {[llength [info commands lane_repair_design]]} { lane_repair_design } else { repair_design }
 detailed_placement
@@ -56,5 +63,6 @@ puts $summary "setup [worst_slack -max]"
 puts $summary "hold [worst_slack -min]"
 close $summary
 
+write_spares [ord::get_db_block] $reports/$step.spares.tsv
 write_db $env(LANE_DIR)/$step.odb
 write_def $env(LANE_DIR)/$step.def

@@ -29,6 +29,13 @@ foreach name {u_lane1 u_lane2} {
 
 # placement
 global_placement -timing_driven -density 0.6
+
+# spare groups
+# The same lattice as the lane's, 30 by 25.65 um with a 20 um reach, over the whole die. Points over the lanes
+# move to the nearest rows of the margins or the spine, and those that add no site are dropped.
+source [file join [file dirname [info script]] .. spares.tcl]
+add_spares $block 21.0 [file join [file dirname [info script]] spare_mix.txt] \
+    $reports/$step.spare_groups.tsv
 estimate_parasitics -placement
 if {[llength [info commands top_repair_design]]} { top_repair_design } else { repair_design }
 
@@ -69,4 +76,5 @@ puts $summary "setup [worst_slack -max]"
 puts $summary "hold [worst_slack -min]"
 close $summary
 
+write_spares $block $reports/$step.spares.tsv
 save_step
