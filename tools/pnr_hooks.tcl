@@ -24,11 +24,15 @@ set_opt_config -keep_port_buffers 1
 # more; lane-readings sets it once, to show that its check fails on that reading.
 proc lane_signoff_aim {} {
     set_signoff_aim
+    set_joint_inputs 1
 }
 
-# Every step behind the clock tree reads the layout as the sign-off does.
+# Every step behind the clock tree reads the layout as the sign-off does. Its timer takes a gate's arcs one by
+# one, also where one net drives two of the gate's inputs. Timed as switching together, the router's default, the
+# AO32 arcs on such nets came out up to 10 ps slower than the sign-off reads them (run lane-16).
 proc lane_plain_reading {} {
     set_signoff_aim -off
+    set_joint_inputs 0
 }
 
 # Estimates follow the kit's extraction rules rather than the platform's mean wire values.

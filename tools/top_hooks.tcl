@@ -11,6 +11,10 @@ proc top_repair_design {} {
 # routes holds once the wires are extracted.
 set_extraction_rules_file $env(PLATFORM_DIR)/rcx_patterns.rules
 
+# Two inputs of a gate on one net are timed one arc at a time, as the sign-off's timer takes them; timed as
+# switching together, the lane's AO32 and OA332 arcs on such nets read up to 10 ps slow (run lane-16).
+set_joint_inputs 0
+
 # Repairs keep the gates of synchronous resets, so that the equivalence checks still find each register's reset.
 set_opt_config -keep_reset_gates 1
 
