@@ -49,6 +49,7 @@ flat-07    flat, lane-14 and top-15                    flat        +20.1       0
 flat-08    flat, release 1.1 build                     flat        +20.1       0           +7.4          n/a       n/a         n/a
 lane-15    release 1.1, whole sign-off (--release)     sign-off    +24.0       0           +7.3          0         0           12,264
 top-16     release 1.1, whole sign-off (--release)     sign-off    +34.9       0           +8.4          0         0           112,499 (die)
+lane-16    final reading, two inputs on one net        routed      +15.5       0           +7.4          0         0           12,264
 =========  ==========================================  ==========  ==========  ==========  ============  ========  ==========  =================
 
 Rows lane-01 to top-04 were made on earlier versions of the RTL, before it was committed. Rows
@@ -85,3 +86,8 @@ recorded figures with ``--record`` (``runs/top-15-lane-views-1.1.rst``).
 
 Rows flat-08, lane-15 and top-16 are release 1.1, built from a clean clone of commit 8b37d36 and signed
 off there with ``--release`` (``runs/release-1.1.rst``).
+
+Row lane-16 is the router's final reading of release 1.1's lane (``lane-15``) after the plain reading
+took a gate's inputs on one net one by one, as the sign-off does (``runs/lane-16-readings-trace.rst``).
+``make lane-readings`` passes on it. Overflow, DRC and area are those of the release layout, which was
+not laid out again.

@@ -14,26 +14,15 @@ proc figure {key value} {
     lappend ::summary [format "%s-%s-%s-%s %.1f" $::prefix $::mode $::corner $key $value]
 }
 
-# one corner's Liberty, both netlists
-foreach lib $env(FLAT_LIBS) { read_liberty $lib }
-read_liberty $env(SRAM_LIB)
-read_verilog $env(LANE_NETLIST)
-read_verilog $env(TOP_NETLIST)
-link_design ifec_top
+source [file join [file dirname [info script]] flat_load.tcl]
 
-# lanes by their module
-set lanes [lsort -dictionary [lmap cell [get_cells -filter "ref_name == ifec_lane" *] { get_full_name $cell }]]
-if {[llength $lanes] != 4} { error "flat_timing: [llength $lanes] instances of ifec_lane, 4 expected" }
+# lanes hold the lane's netlist
 foreach lane $lanes {
     set cells [llength [get_cells $lane/*]]
     set srams [llength [get_cells -filter "ref_name == fakeregfile_128x64" $lane/*]]
     if {$cells < 1000 || $srams != 3} { error "flat_timing: $lane holds $cells cells and $srams SRAMs, so it is not the lane's netlist" }
     puts "$lane: $cells cells, $srams SRAMs"
 }
-
-# parasitics, each lane's file under its instance
-read_spef $env(TOP_SPEF)
-foreach lane $lanes { read_spef -path $lane $env(LANE_SPEF) }
 
 # A driver without parasitics is fine only where nothing listens.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }

@@ -1,13 +1,5 @@
 # earliest soft bit at each lane's pins against the mean early clock arrival at that lane's registers, at FF
-foreach lib $env(FLAT_LIBS) { read_liberty $lib }
-read_liberty $env(SRAM_LIB)
-read_verilog $env(LANE_NETLIST)
-read_verilog $env(TOP_NETLIST)
-link_design ifec_top
-set lanes [lsort -dictionary [lmap cell [get_cells -filter "ref_name == ifec_lane" *] { get_full_name $cell }]]
-if {[llength $lanes] != 4} { error "soft_arrivals: [llength $lanes] instances of ifec_lane, 4 expected" }
-read_spef $env(TOP_SPEF)
-foreach lane $lanes { read_spef -path $lane $env(LANE_SPEF) }
+source [file join [file dirname [info script]] flat_load.tcl]
 set ::SIGNOFF_MODE func
 set ::clock_tree_built 1
 read_sdc $env(TOP_SDC)
