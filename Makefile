@@ -47,9 +47,11 @@ help:
 	@echo "                      manifest, after the views-check and views-cases checks; make pin-map for doc/pin_map.csv"
 	@echo "make signoff          rebuild both levels to GDS, run the sign-off on each and the project's own checks"
 	@echo "make stamps-test      show that stages are redone by the content of their inputs, not by dates"
+	@echo "make lane-spares top-spares   hold each level's spare cell groups to their mix, ties and reach, and list them"
+	@echo "make spares-cases     the spare, floorplan and scan chain checks on small damaged cases"
 	@echo "make mutant-proofs    prove that the surviving mutants which no port sequence shows change no output"
 	@echo "make lane-readings    hold the router's final reading of the lane to the sign-off's worst endpoints"
-	@echo "make lane-power-split lane power by class from the sign-off's instance power table"
+	@echo "make lane-power-split top-power-split   power of each level by class from the sign-off's instance power table"
 	@echo "make ci               model tests, bench checks, the flow through routing at both levels, proofs,"
 	@echo "                      simulations and flat timing on its netlists"
 	@echo "Variables: BUILD=$(BUILD) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)"
@@ -66,11 +68,11 @@ include flow/lane.mk
 .PHONY: lane-slack top-slack
 lane-slack:
 	$(PYTHON) scripts/check_slack.py --level ifec_lane --stage routed --slack $(BUILD)/ifec_lane/reports/6_final.slack.txt \
-	  --drc $(BUILD)/ifec_lane/reports/5_2_route.drc.txt
+	  --drc $(BUILD)/ifec_lane/reports/5_3_recover.drc.txt
 
 top-slack:
 	$(PYTHON) scripts/check_slack.py --level ifec_top --stage routed --slack $(BUILD)/ifec_top/reports/6_final.slack.txt \
-	  --drc $(BUILD)/ifec_top/reports/5_2_route.violations.txt
+	  --drc $(BUILD)/ifec_top/reports/5_3_recover.violations.txt
 
 # continuous integration: the function checks of both levels and the mutant proofs run beside the flow, which
 # goes through detailed routing at both levels, then the proofs, simulations and flat timing on its last
@@ -81,7 +83,7 @@ ci:
 	$(MAKE) ci-model
 	$(MAKE) -j4 ci-function-lane ci-function-top ci-layout mutant-proofs
 
-ci-model: stamps-test
+ci-model: stamps-test spares-cases
 	$(PYTHON) -m pytest model -q
 
 ci-function: ci-function-lane ci-function-top
@@ -93,8 +95,8 @@ ci-function-top:
 	$(SIGNOFF) run signoff/ifec_top.toml --only lock,design,bench,coverage,mutants -j 3 --out $(BUILD)/signoff/ci_top_function
 
 ci-layout:
-	$(MAKE) -j1 lane-final lane-gds lane-check lane-slack lane-early lane-abstract
-	$(MAKE) -j1 top-final top-gds top-check top-slack top-early wells
+	$(MAKE) -j1 lane-final lane-gds lane-check lane-spares lane-slack lane-early lane-abstract
+	$(MAKE) -j1 top-final top-gds top-check top-spares top-slack top-early wells
 	$(MAKE) ci-netlists
 
 ci-netlists:

@@ -120,6 +120,7 @@ lane-readings:
 targets:
 	$(PYTHON) scripts/check_targets.py --lane-placed-def $(LANE_PLACED_DEF) --lane-def $(LANE_FINAL_DEF) --top-def $(TOP_FINAL_DEF) \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(LANE_VIEW_LEF) \
+	  --lane-spare-mix $(LANE_SCRIPTS)/spare_mix.txt --top-spare-mix $(TOP_SCRIPTS)/spare_mix.txt \
 	  --lane-netlist $(LANE_NETLIST) --top-netlist $(TOP_NETLIST) \
 	  --flat $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(mode)_$(corner).summary)) \
 	  --bench $(BENCH_REPORTS)
@@ -138,6 +139,29 @@ wells-cases:
 	  echo "wells-cases: the check passed a layout with an untied n-well"; exit 1; \
 	fi
 
+# Spare cell groups of each level: every group of the final DEF complete, no spare lost or changed since
+# placement, every row site within reach of a group, and every input tied and output open. The list of each
+# level's spares goes into the hand-off.
+TOP_PLACED_DEF ?= $(BUILD)/ifec_top/3_place.def
+SPARE_LISTS ?= $(BUILD)/spares
+
+.PHONY: lane-spares top-spares spares-cases
+lane-spares: $(LANE_PLACED_DEF) $(LANE_FINAL_DEF)
+	$(PYTHON) scripts/check_spares.py --level ifec_lane --placed $(LANE_PLACED_DEF) --final $(LANE_FINAL_DEF) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) --mix $(LANE_SCRIPTS)/spare_mix.txt --list $(SPARE_LISTS)/ifec_lane.tsv
+
+top-spares: $(TOP_PLACED_DEF) $(TOP_FINAL_DEF) $(LANE_VIEW_LEF)
+	$(PYTHON) scripts/check_spares.py --level ifec_top --placed $(TOP_PLACED_DEF) --final $(TOP_FINAL_DEF) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(LANE_VIEW_LEF) --mix $(TOP_SCRIPTS)/spare_mix.txt --list $(SPARE_LISTS)/ifec_top.tsv
+
+# The spare, floorplan and scan chain checks on the small written cases: each must pass the undamaged designs
+# and fail every damaged copy at its own item.
+spares-cases: THREADS = 1
+spares-cases:
+	PYTHON="$(PYTHON)" PNR="$(PNR)" TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
+	  CELL_MODELS="$(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)" \
+	  bash tests/test_spares.sh $(BUILD)/spares_cases
+
 # Proofs that the surviving mutants which no port sequence shows change no output, and the proved pieces
 # of the slot and array gates. Each runner also holds changes that do reach an output, and fails unless
 # the same miters refute them. A proof that the solver does not decide fails.
@@ -150,8 +174,8 @@ mutant-proofs-lane:
 mutant-proofs-top:
 	tests/proofs/top/run_proofs.sh $(BUILD)/proofs/top
 
-# Lane power by class (clock tree, hold buffers, SRAM, the rest), from the sign-off's table of each instance's
-# power at the bench activity and the database that the sign-off read.
+# Lane power by class (clock tree, hold buffers, spares, SRAM, the rest), from the sign-off's table of each
+# instance's power at the bench activity and the database that the sign-off read.
 POWER_TABLE ?= $(BUILD)/signoff/ifec_lane/power/instances.tsv
 POWER_DB ?= $(LANE)/6_final.odb
 POWER_OUT ?= $(LANE)/reports/power_split.txt
@@ -160,9 +184,29 @@ POWER_OUT ?= $(LANE)/reports/power_split.txt
 lane-power-split:
 	@mkdir -p $(dir $(POWER_OUT))
 	@TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" SRAM_LEF=$(SRAM_LEF) POWER_DB=$(POWER_DB) POWER_TABLE=$(POWER_TABLE) \
-	  POWER_OUT=$(POWER_OUT) $(PNR) scripts/power_split.tcl > $(POWER_OUT:.txt=.log) 2>&1 \
+	  POWER_SPARE_MIX=$(LANE_SCRIPTS)/spare_mix.txt POWER_OUT=$(POWER_OUT) \
+	  $(PNR) scripts/power_split.tcl > $(POWER_OUT:.txt=.log) 2>&1 \
 	  || { tail -n 20 $(POWER_OUT:.txt=.log); exit 1; }
 	@cat $(POWER_OUT)
+
+# The same for the top, whose lanes are one class, each copy counted with the power of the lane's own run as
+# the sign-off counts it. The sum is held to the top's power figure.
+TOP_POWER_RUN ?= $(BUILD)/signoff/ifec_top
+TOP_POWER_TABLE ?= $(TOP_POWER_RUN)/power/instances.tsv
+TOP_POWER_REPORT ?= $(TOP_POWER_RUN)/report.json
+LANE_POWER_REPORT ?= $(BUILD)/signoff/ifec_lane/report.json
+TOP_POWER_DB ?= $(TOP)/6_final.odb
+TOP_POWER_OUT ?= $(TOP)/reports/power_split.txt
+
+.PHONY: top-power-split
+top-power-split:
+	@mkdir -p $(dir $(TOP_POWER_OUT))
+	@POWER_LEVEL=top TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" LANE_LEF=$(LANE_LEF) POWER_DB=$(TOP_POWER_DB) \
+	  POWER_TABLE=$(TOP_POWER_TABLE) POWER_REPORT=$(TOP_POWER_REPORT) POWER_LANE_REPORT=$(LANE_POWER_REPORT) \
+	  POWER_SPARE_MIX=$(TOP_SCRIPTS)/spare_mix.txt POWER_OUT=$(TOP_POWER_OUT) \
+	  $(PNR) scripts/power_split.tcl > $(TOP_POWER_OUT:.txt=.log) 2>&1 \
+	  || { tail -n 20 $(TOP_POWER_OUT:.txt=.log); exit 1; }
+	@cat $(TOP_POWER_OUT)
 
 # The soft bits' earliest arrival at each lane's pins against that lane's mean early clock arrival, from flat
 # timing at FF of the final netlists (Port budgets, soft minimum from the top's layout).

@@ -12,7 +12,8 @@ $(TOP_LEF): $(TOP)/6_final.odb $(TOP)/stamps/abstract_lef.sha
 	@mkdir -p $(TOP)/abstract
 	$(call top_step,abstract_lef,$<,abstract.tcl)
 
-# views of both levels, their manifest, and the checks of the views against each other
+# views of both levels, their manifest, and the checks of the views against each other; the spare lists of
+# both levels are joined into one
 HANDOFF_VIEWS = \
   ifec_lane:gds:-:$(LANE)/6_final.gds \
   ifec_lane:lef:-:$(LANE)/abstract/ifec_lane.lef \
@@ -24,10 +25,12 @@ HANDOFF_VIEWS = \
   ifec_top:lef:-:$(TOP_LEF) \
   ifec_top:netlist:-:$(TOP)/6_final.v \
   $(foreach corner,slow fast,ifec_top:spef:$(corner):$(TOP)/6_final.$(corner).spef) \
-  $(foreach mode,func shift,ifec_top:sdc:$(mode):$(TOP_SDC))
+  $(foreach mode,func shift,ifec_top:sdc:$(mode):$(TOP_SDC)) \
+  ifec_lane:spares:-:$(SPARE_LISTS)/ifec_lane.tsv \
+  ifec_top:spares:-:$(SPARE_LISTS)/ifec_top.tsv
 
 .PHONY: handoff
-handoff: lane-gds lane-abstract top-gds top-abstract
+handoff: lane-gds lane-abstract top-gds top-abstract lane-spares top-spares
 	$(MAKE) views-check views-cases
 	rm -rf $(HANDOFF)
 	$(PYTHON) scripts/gather_views.py --out $(HANDOFF) --run "$(HANDOFF_RUN)" $(addprefix --view ,$(HANDOFF_VIEWS))

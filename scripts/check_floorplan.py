@@ -35,6 +35,8 @@ EAST_PORTS = ("sym_data", "sym_valid", "stat_words", "stat_bits", "stat_uncorr")
 SOUTH_PORTS = ("core_clk", "core_rst_n", "cfg_score_limit", "scan_en", "scan_in", "scan_out")
 EDGE_LAYERS = {"west": {"M4", "M6"}, "east": {"M4", "M6"}, "south": {"M5"}}
 PASS_CELLS = re.compile(r"^(BUF|INV|HB)")
+TIE_CELLS = re.compile(r"^TIE(LO|HI)x")
+SPARE_PREFIX = "spare_"
 
 
 class InputError(Exception):
@@ -126,7 +128,7 @@ def read_def(path):
 
     for tokens in statements(lines, heads["PINS"] + 1, "PINS"):
         name = unescape(tokens[1])
-        pin = {"layer": None, "layers": set(), "place": None, "net": None, "box": None}
+        pin = {"layer": None, "layers": set(), "place": None, "net": None, "box": None, "direction": None}
         for index, token in enumerate(tokens):
             if token == "LAYER":
                 pin["layer"] = tokens[index + 1]
@@ -137,6 +139,8 @@ def read_def(path):
                 pin["place"] = (float(tokens[index + 2]) / dbu, float(tokens[index + 3]) / dbu)
             elif token == "NET":
                 pin["net"] = unescape(tokens[index + 1])
+            elif token == "DIRECTION":
+                pin["direction"] = tokens[index + 1]
         design["pins"][name] = pin
 
     for tokens in statements(lines, heads["NETS"] + 1, "NETS"):
@@ -406,6 +410,7 @@ def check_scan(design, masters, report):
         return masters[components[inst]["master"]]["pins"].get(pin) == "INPUT"
 
     scan_flops = {name for name, part in components.items() if part["master"].startswith("SDFH")}
+    spares = {name for name in scan_flops if name.startswith(SPARE_PREFIX)}
     plain_flops = [name for name, part in components.items() if part["master"].startswith("DFFHQN")]
     report.check(not plain_flops, f"{len(scan_flops)} scan flops, {len(plain_flops)} plain flops"
                  + (f" such as {plain_flops[0]}" if plain_flops else ""))
@@ -462,9 +467,31 @@ def check_scan(design, masters, report):
     if lengths:
         report.check(max(lengths) - min(lengths) <= 1, f"chain lengths {min(lengths)} to {max(lengths)}")
     twice = [name for name, times in chained.items() if times > 1]
-    missing = len(scan_flops) - len(chained)
-    report.check(not twice and missing == 0, f"{len(chained)} of {len(scan_flops)} scan flops on a chain"
-                 + (f", {len(twice)} on more than one" if twice else ""))
+    own = scan_flops - spares
+    missing = sorted(own - set(chained))
+    report.check(not twice and not missing, f"{len(own) - len(missing)} of {len(own)} scan flops on a chain"
+                 + (f", {len(twice)} on more than one" if twice else "")
+                 + (f", not {missing[0]}" if missing else ""))
+
+    # Spare registers stay off the chains with every input on a net that a tie cell alone drives, so that
+    # neither the shift nor the clock tree reaches them.
+    def tie_driven(net):
+        drivers = []
+        for inst, pin in loads[net]:
+            if inst == "PIN":
+                if design["pins"].get(pin, {}).get("direction") != "OUTPUT":
+                    drivers.append((inst, pin))
+            elif masters[components[inst]["master"]]["pins"].get(pin) in ("OUTPUT", "INOUT"):
+                drivers.append((inst, pin))
+        return len(drivers) == 1 and drivers[0][0] != "PIN" and TIE_CELLS.match(components[drivers[0][0]]["master"])
+
+    spare_faults = [f"{name} on a chain" for name in sorted(spares & set(chained))]
+    for name in sorted(spares):
+        for pin, direction in sorted(masters[components[name]["master"]]["pins"].items()):
+            if direction == "INPUT" and not ((name, pin) in net_of and tie_driven(net_of[(name, pin)])):
+                spare_faults.append(f"{name} {pin} not on a tie net")
+    report.check(not spare_faults, f"{len(spares)} spare registers off every chain with every input on a tie net"
+                 + (f": {spare_faults[0]}, {len(spare_faults)} faults" if spare_faults else ""))
 
     # every SE pin sees scan_en upright, through buffers and inverters alone
     enable_net = port_net.get("scan_en")
@@ -486,9 +513,10 @@ def check_scan(design, masters, report):
             elif PASS_CELLS.match(master) and pin == "A" and (inst, "Y") in net_of:
                 frontier.append((net_of[(inst, "Y")], flips + master.startswith("INV")))
     gates = {name for name, part in components.items() if part["master"].startswith("ICG")}
-    unreached = (scan_flops | gates) - upright
+    wanted = own | gates
+    unreached = wanted - upright
     report.check(enable_net is not None and not unreached,
-                 f"scan_en reaches {len(upright)} of {len(scan_flops | gates)} SE pins upright through "
+                 f"scan_en reaches {len(upright & wanted)} of {len(wanted)} SE pins upright through "
                  f"{len(seen) - 1} nets of its tree" + (f"; not {sorted(unreached)[0]}" if unreached else "")
                  + (f"; {len(inverted)} inverted" if inverted else ""))
 
@@ -498,6 +526,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF of ifec_lane")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and SRAM LEF")
     parser.add_argument("--flow", required=True, help="folder of the lane's layout scripts")
+    parser.add_argument("--only", choices=("scan",), help="run the scan checks alone, as on a small test case")
     arguments = parser.parse_args()
     try:
         masters = read_lef(arguments.lef)
@@ -506,12 +535,13 @@ def main():
         if not (flow / "floorplan.tcl").is_file():
             raise InputError(f"{flow}/floorplan.tcl is missing")
         report = Report()
-        check_outline(design, report)
-        sram_boxes = check_macros(design, masters, report)
-        check_keepouts(design, masters, sram_boxes, report)
-        check_pins(design, sram_boxes, report)
-        check_layers(design, flow, report)
-        check_utilisation(design, masters, sram_boxes, report)
+        if arguments.only is None:
+            check_outline(design, report)
+            sram_boxes = check_macros(design, masters, report)
+            check_keepouts(design, masters, sram_boxes, report)
+            check_pins(design, sram_boxes, report)
+            check_layers(design, flow, report)
+            check_utilisation(design, masters, sram_boxes, report)
         check_scan(design, masters, report)
     except (OSError, InputError, KeyError, IndexError, ValueError) as error:
         print(f"check_floorplan: cannot check: {error}", file=sys.stderr)

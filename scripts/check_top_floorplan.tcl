@@ -2,8 +2,22 @@ set input $env(TOP_INPUT)
 if {![file exists $input]} {
     error "check_top_floorplan: $input does not exist"
 }
-read_db $input
+# a DEF, such as a test case, is read over the LEFs
+if {[file extension $input] eq ".def"} {
+    read_lef $env(TECH_LEF)
+    foreach lef $env(CELL_LEFS) { read_lef $lef }
+    if {[info exists env(LANE_LEF)] && [file exists $env(LANE_LEF)]} { read_lef $env(LANE_LEF) }
+    read_def $input
+} else {
+    read_db $input
+}
 set block [ord::get_db_block]
+
+# the scan checks alone serve a small case without lanes
+set scope [expr {[info exists env(TOP_CHECK_SCOPE)] ? $env(TOP_CHECK_SCOPE) : "all"}]
+if {$scope ni {all scan}} {
+    error "check_top_floorplan: TOP_CHECK_SCOPE is all or scan, not $scope"
+}
 
 # targets
 set die_width 320.0
@@ -38,6 +52,179 @@ proc microns {value} {
 proc near {value target slack} {
     expr {abs($value - $target) <= $slack}
 }
+proc finish {} {
+    puts "check_top_floorplan: [expr {$::checks - $::failures}] of $::checks checks pass"
+    exit [expr {$::failures ? 1 : 0}]
+}
+
+# scan chains
+# Each of the top's chains is traced from its scan_in through buffers and inverters, flop by flop along SI
+# and QN, to its scan_out. The chain must hold flops of one clock only, end on no synchroniser's first stage,
+# and give scan_out the value of scan_in, so the inversions along it must be even.
+proc repeater {inst} {
+    regexp {^(BUF|INV|HB)[^_]*_ASAP7} [[$inst getMaster] getName]
+}
+proc inverts {inst} {
+    string match INV* [[$inst getMaster] getName]
+}
+# the loads that a net reaches through repeaters: {kind object inversions}
+proc reached {net} {
+    set found {}
+    set queue [list [list $net 0]]
+    while {[llength $queue]} {
+        set queue [lassign $queue entry]
+        lassign $entry net flips
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} { lappend found [list port [$bterm getName] $flips] }
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {[string match SDFH* [[$inst getMaster] getName]] && $pin eq "SI"} {
+                lappend found [list flop $inst $flips]
+            } elseif {[repeater $inst] && [[$inst getFirstOutput] getNet] ne "NULL"} {
+                lappend queue [list [[$inst getFirstOutput] getNet] [expr {$flips + [inverts $inst]}]]
+            }
+        }
+    }
+    return $found
+}
+# the clock port that a clock pin hangs from, through the tree's buffers and clock gates
+proc clock_port {iterm} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return "" }
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return "" }
+        set inst [$driver getInst]
+        set iterm [$inst findITerm CLK]
+        if {$iterm eq "NULL"} { set iterm [$inst findITerm A] }
+        if {$iterm eq "NULL"} { return "" }
+    }
+    return ""
+}
+set scan_flops 0
+set spares {}
+set plain_flops {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && [string match spare_* [$inst getName]]} {
+        lappend spares $inst
+    } elseif {[string match SDFH* $master]} {
+        incr scan_flops
+    } elseif {[string match DFF* $master]} {
+        lappend plain_flops [$inst getName]
+    }
+}
+check [expr {[llength $plain_flops] == 2 && [llength [lsearch -all -inline -glob $plain_flops {u_core_reset_sync[./]*}]] == 2}] \
+    "plain flops: [llength $plain_flops], the reset synchroniser's two wanted ([lrange $plain_flops 0 3])"
+set chained 0
+set on_chain [dict create]
+foreach chain {0 1} clock {core_clk hclk} {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    set length 0
+    set flips 0
+    set clocks {}
+    set ending ""
+    set last ""
+    set fault ""
+    set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+    while {$fault eq "" && $ending eq ""} {
+        if {$net eq "NULL"} { set fault "an open net after $length flops"; break }
+        set loads [reached $net]
+        set ports [lsearch -all -inline -index 0 $loads port]
+        set flops [lsearch -all -inline -index 0 $loads flop]
+        if {[llength $ports] + [llength $flops] != 1} {
+            set fault "[llength $flops] scan inputs and [llength $ports] ports after $length flops"
+            break
+        }
+        if {[llength $ports]} {
+            lassign [lindex $ports 0] - ending more
+            set flips [expr {$flips + $more}]
+            break
+        }
+        lassign [lindex $flops 0] - last more
+        incr length
+        set flips [expr {$flips + $more + 1}]
+        dict set clocks [clock_port [$last findITerm CLK]] 1
+        dict incr on_chain [$last getName]
+        set net [[$last findITerm QN] getNet]
+        if {$length > $scan_flops + [llength $spares]} { set fault "a loop"; break }
+    }
+    incr chained $length
+    check [expr {$fault eq "" && $ending eq "scan_out\[$chain\]"}] \
+        "chain $chain runs from scan_in\[$chain\] to [expr {$ending eq "" ? "nowhere" : $ending}] over $length flops[expr {$fault eq "" ? "" : ", $fault"}]"
+    check [expr {[dict keys $clocks] eq [list $clock]}] "chain $chain is clocked by [dict keys $clocks], $clock wanted"
+    check [expr {$length > 0 && ![regexp {_sync\.meta} [$last getName]]}] \
+        "chain $chain ends on [expr {$last eq "" ? "no flop" : [$last getName]}], no synchroniser's first stage wanted"
+    check [expr {$flips % 2 == 0}] "chain $chain inverts $flips times, an even number wanted"
+}
+set chained_own [llength [lsearch -all -inline -not -glob [dict keys $on_chain] spare_*]]
+check [expr {$chained_own == $scan_flops && $chained == [dict size $on_chain]}] \
+    "$chained_own of $scan_flops scan flops on the top's two chains"
+
+# Spare registers stay off the chains with every input on a net that a tie cell alone drives, so that neither
+# the shift nor the clock tree reaches them.
+proc tie_driven {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return 0 }
+    set drivers {}
+    foreach other [$net getITerms] {
+        if {[[$other getMTerm] getIoType] in {OUTPUT INOUT}} { lappend drivers [[[$other getInst] getMaster] getName] }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT"} { lappend drivers port }
+    }
+    expr {[llength $drivers] == 1 && [regexp {^TIE(LO|HI)x} [lindex $drivers 0]]}
+}
+set spare_faults {}
+foreach inst $spares {
+    if {[dict exists $on_chain [$inst getName]]} {
+        lappend spare_faults "[$inst getName] on a chain"
+    }
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} continue
+        if {![tie_driven $iterm]} {
+            lappend spare_faults "[$inst getName] [$mterm getName] not on a tie net"
+        }
+    }
+}
+set text "[llength $spares] spare registers off every chain with every input on a tie net"
+if {[llength $spare_faults]} {
+    append text ": [lindex $spare_faults 0], [llength $spare_faults] faults"
+}
+check [expr {![llength $spare_faults]}] $text
+
+# scan_en reaches every scan flop through a tree
+set scan_enable [$block findBTerm scan_en]
+set reach 0
+set widest 0
+set queue [list [$scan_enable getNet]]
+while {[llength $queue]} {
+    set queue [lassign $queue net]
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        incr loads
+        set inst [$iterm getInst]
+        if {[repeater $inst]} {
+            lappend queue [[$inst getFirstOutput] getNet]
+        } elseif {[[$iterm getMTerm] getName] eq "SE" && [string match SDFH* [[$inst getMaster] getName]]
+                  && ![string match spare_* [$inst getName]]} {
+            incr reach
+        }
+    }
+    set widest [expr {max($widest, $loads)}]
+}
+check [expr {$reach == $scan_flops && $widest <= 64}] \
+    "scan_en reaches $reach of $scan_flops scan flops, at most $widest loads a net (64 allowed)"
+
+if {$scope eq "scan"} {
+    finish
+}
 
 # die
 set die [$block getDieArea]
@@ -56,8 +243,7 @@ foreach inst [$block getInsts] {
 set lanes [lsort -dictionary -index 0 $lanes]
 check [expr {[llength $lanes] == 4}] "[llength $lanes] ifec_lane instances, 4 wanted"
 if {[llength $lanes] != 4} {
-    puts "check_top_floorplan: $failures of $checks checks fail"
-    exit 1
+    finish
 }
 
 set boxes {}
@@ -286,131 +472,4 @@ foreach net [$block getNets] {
 }
 check [expr {$supply_wires == 0}] "$supply_wires special signal wires on $supply_layers"
 
-# scan chains
-# Each of the top's chains is traced from its scan_in through buffers and inverters, flop by flop along SI
-# and QN, to its scan_out. The chain must hold flops of one clock only, end on no synchroniser's first stage,
-# and give scan_out the value of scan_in, so the inversions along it must be even.
-proc repeater {inst} {
-    regexp {^(BUF|INV|HB)[^_]*_ASAP7} [[$inst getMaster] getName]
-}
-proc inverts {inst} {
-    string match INV* [[$inst getMaster] getName]
-}
-# the loads that a net reaches through repeaters: {kind object inversions}
-proc reached {net} {
-    set found {}
-    set queue [list [list $net 0]]
-    while {[llength $queue]} {
-        set queue [lassign $queue entry]
-        lassign $entry net flips
-        foreach bterm [$net getBTerms] {
-            if {[string match scan_out* [$bterm getName]]} { lappend found [list port [$bterm getName] $flips] }
-        }
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set inst [$iterm getInst]
-            set pin [[$iterm getMTerm] getName]
-            if {[string match SDFH* [[$inst getMaster] getName]] && $pin eq "SI"} {
-                lappend found [list flop $inst $flips]
-            } elseif {[repeater $inst] && [[$inst getFirstOutput] getNet] ne "NULL"} {
-                lappend queue [list [[$inst getFirstOutput] getNet] [expr {$flips + [inverts $inst]}]]
-            }
-        }
-    }
-    return $found
-}
-# the clock port that a clock pin hangs from, through the tree's buffers and clock gates
-proc clock_port {iterm} {
-    for {set depth 0} {$depth < 64} {incr depth} {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} { return "" }
-        foreach bterm [$net getBTerms] { return [$bterm getName] }
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} { return "" }
-        set inst [$driver getInst]
-        set iterm [$inst findITerm CLK]
-        if {$iterm eq "NULL"} { set iterm [$inst findITerm A] }
-        if {$iterm eq "NULL"} { return "" }
-    }
-    return ""
-}
-set scan_flops 0
-set plain_flops {}
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master]} {
-        incr scan_flops
-    } elseif {[string match DFF* $master]} {
-        lappend plain_flops [$inst getName]
-    }
-}
-check [expr {[llength $plain_flops] == 2 && [llength [lsearch -all -inline -glob $plain_flops {u_core_reset_sync[./]*}]] == 2}] \
-    "plain flops: [llength $plain_flops], the reset synchroniser's two wanted ([lrange $plain_flops 0 3])"
-set chained 0
-foreach chain {0 1} clock {core_clk hclk} {
-    set port [$block findBTerm "scan_in\[$chain\]"]
-    set length 0
-    set flips 0
-    set clocks {}
-    set ending ""
-    set last ""
-    set fault ""
-    set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
-    while {$fault eq "" && $ending eq ""} {
-        if {$net eq "NULL"} { set fault "an open net after $length flops"; break }
-        set loads [reached $net]
-        set ports [lsearch -all -inline -index 0 $loads port]
-        set flops [lsearch -all -inline -index 0 $loads flop]
-        if {[llength $ports] + [llength $flops] != 1} {
-            set fault "[llength $flops] scan inputs and [llength $ports] ports after $length flops"
-            break
-        }
-        if {[llength $ports]} {
-            lassign [lindex $ports 0] - ending more
-            set flips [expr {$flips + $more}]
-            break
-        }
-        lassign [lindex $flops 0] - last more
-        incr length
-        set flips [expr {$flips + $more + 1}]
-        dict set clocks [clock_port [$last findITerm CLK]] 1
-        set net [[$last findITerm QN] getNet]
-        if {$length > $scan_flops} { set fault "a loop"; break }
-    }
-    incr chained $length
-    check [expr {$fault eq "" && $ending eq "scan_out\[$chain\]"}] \
-        "chain $chain runs from scan_in\[$chain\] to [expr {$ending eq "" ? "nowhere" : $ending}] over $length flops[expr {$fault eq "" ? "" : ", $fault"}]"
-    check [expr {[dict keys $clocks] eq [list $clock]}] "chain $chain is clocked by [dict keys $clocks], $clock wanted"
-    check [expr {$length > 0 && ![regexp {_sync\.meta} [$last getName]]}] \
-        "chain $chain ends on [expr {$last eq "" ? "no flop" : [$last getName]}], no synchroniser's first stage wanted"
-    check [expr {$flips % 2 == 0}] "chain $chain inverts $flips times, an even number wanted"
-}
-check [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops on the top's two chains"
-
-# scan_en reaches every scan flop through a tree
-set scan_enable [$block findBTerm scan_en]
-set reach 0
-set widest 0
-set queue [list [$scan_enable getNet]]
-while {[llength $queue]} {
-    set queue [lassign $queue net]
-    set loads 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        incr loads
-        set inst [$iterm getInst]
-        if {[repeater $inst]} {
-            lappend queue [[$inst getFirstOutput] getNet]
-        } elseif {[[$iterm getMTerm] getName] eq "SE" && [string match SDFH* [[$inst getMaster] getName]]} {
-            incr reach
-        }
-    }
-    set widest [expr {max($widest, $loads)}]
-}
-check [expr {$reach == $scan_flops && $widest <= 64}] \
-    "scan_en reaches $reach of $scan_flops scan flops, at most $widest loads a net (64 allowed)"
-
-puts "check_top_floorplan: [expr {$checks - $failures}] of $checks checks pass"
-if {$failures} {
-    exit 1
-}
+finish

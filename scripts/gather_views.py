@@ -14,6 +14,11 @@ MODES = ("func", "shift")
 STORED_NAMES = {"gds": ("gds", "."), "lef": ("lef", "."), "lib": ("lib", "_"), "netlist": ("v", "."),
                 "spef": ("spef", "."), "sdc": ("sdc", ".")}
 REGISTER_FILE = "fakeregfile_128x64"
+SPARE_COLUMNS = ("level", "group", "instance", "cell", "x_um", "y_um")
+SPARE_FILE = "spare_cells.tsv"
+SPARE_NOTE = ("spare cells of both levels as scripts/check_spares.py listed them once they passed: level, group, "
+              "instance, cell and placement point in um in the level's own frame; the lane's rows stand for each "
+              "of its four instances")
 SDC_NOTE = ("SIGNOFF_MODE set to {corner} in its first line; it sources /opt/signoff/sdc.tcl, whose at_mean_arrival "
             "takes as reference the register nearest the mean clock arrival of the layout that it is read with")
 NOTES = {
@@ -66,6 +71,8 @@ def parse_view(text):
     if len(parts) != 4:
         raise GatherError(f"'{text}' is not level:kind:corner:path")
     level, kind, corner, path = parts
+    if kind == "spares" and level in ("ifec_lane", "ifec_top") and corner == "-":
+        return level, kind, corner, Path(path)
     if kind not in STORED_NAMES:
         raise GatherError(f"'{text}': no kind {kind}")
     if (level, kind) not in NOTES:
@@ -91,6 +98,31 @@ def store(out, level, kind, corner, source):
     return target
 
 
+def join_spares(out, lists):
+    """One spare list from each level's, whose header and level column are held to what the check writes."""
+    levels = [level for level, _ in lists]
+    if len(set(levels)) != len(levels):
+        raise GatherError(f"spare lists: a level is named twice in {', '.join(levels)}")
+    lines = ["\t".join(SPARE_COLUMNS)]
+    for level, source in lists:
+        if not source.is_file():
+            raise GatherError(f"{source}: no such file")
+        rows = source.read_text().splitlines()
+        if not rows or rows[0].split("\t") != list(SPARE_COLUMNS):
+            raise GatherError(f"{source}: no spare list header ({' '.join(SPARE_COLUMNS)})")
+        for row in rows[1:]:
+            fields = row.split("\t")
+            if len(fields) != len(SPARE_COLUMNS) or fields[0] != level:
+                raise GatherError(f"{source}: '{row}' is no row of a spare of {level}")
+        lines += rows[1:]
+    target = out / SPARE_FILE
+    if target.exists():
+        raise GatherError(f"{target} is named twice")
+    target.parent.mkdir(parents=True, exist_ok=True)
+    target.write_text("\n".join(lines) + "\n")
+    return target
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", required=True)
@@ -102,12 +134,21 @@ def main():
     try:
         commit, dirty = checkout_state()
         rows = []
+        spare_lists = []
         for text in args.view:
             level, kind, corner, source = parse_view(text)
+            if kind == "spares":
+                spare_lists.append((level, source))
+                continue
             target = store(out, level, kind, corner, source)
             note = NOTES[(level, kind)].format(corner=corner)
             rows.append((str(target.relative_to(out)), level, kind, corner, sha256(target), target.stat().st_size,
                          f"{note}; from {source}"))
+        if spare_lists:
+            target = join_spares(out, spare_lists)
+            sources = " and ".join(str(source) for _, source in spare_lists)
+            rows.append((SPARE_FILE, "both", "spares", "-", sha256(target), target.stat().st_size,
+                         f"{SPARE_NOTE}; from {sources}"))
     except (GatherError, OSError) as error:
         print(f"gather_views: {error}", file=sys.stderr)
         return 1

@@ -17,6 +17,8 @@ SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_(L|R|SL)$")
 PLAIN_FLOP = re.compile(r"^DFF\w*_ASAP7_75t_(L|R|SL)$")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_(L|R|SL)$")
 INVERTER = re.compile(r"^INV\w*_ASAP7_75t_(L|R|SL)$")
+TIE_CELL = re.compile(r"^TIE(LO|HI)x\d+_ASAP7_75t_(L|R|SL)$")
+SPARE_PREFIX = "spare_"
 
 
 class InputError(Exception):
@@ -238,6 +240,37 @@ def trace(module, out_port, in_port):
             raise ChainFault(f"{name} pin {following} tied to a constant, {back}")
 
 
+def unescaped(name):
+    return name.lstrip("\\")
+
+
+def is_spare(name):
+    return unescaped(name).startswith(SPARE_PREFIX)
+
+
+def spare_registers(module):
+    return [instance for instance in module.instances if SCAN_FLOP.match(instance[0]) and is_spare(instance[1])]
+
+
+def untied_pins(module, instance):
+    """Input pins of a spare register that a tie cell alone does not drive, through assigns."""
+    cell, name, pins = instance
+    untied = []
+    for port, direction in sorted(LIBRARY[cell].ports.items()):
+        if direction != "input":
+            continue
+        for pin_bit in LIBRARY[cell].bits(port):
+            net = input_net(module, instance, pin_bit)
+            seen = set()
+            while net is not None and net not in seen and module.driver.get(net, (None,))[0] == "assign":
+                seen.add(net)
+                net = module.driver[net][1]
+            driver = module.driver.get(net) if net is not None else None
+            if driver is None or driver[0] != "cell" or not TIE_CELL.match(driver[1][0]):
+                untied.append(f"{unescaped(name)} pin {pin_bit} not on a tie net")
+    return untied
+
+
 def describe(count, inversions):
     polarity = "inverting" if inversions % 2 else "upright"
     inverters = inversions - count
@@ -290,6 +323,15 @@ def main():
     lines = []
     faults = 0
 
+    # spare registers of every module: on no chain, every input on a tie net
+    spares = {}
+    for name, (module, _) in netlists.items():
+        spares[name] = spare_registers(module)
+        untied = [fault for instance in spares[name] for fault in untied_pins(module, instance)]
+        faults += len(untied)
+        lines.extend(f"{name} spare register {fault}" for fault in untied)
+        lines.append(f"{name} spare registers {len(spares[name])}, {len(untied)} inputs untied")
+
     # blocks first, each chain of a block once
     for name, (module, _) in netlists.items():
         if name == arguments.top:
@@ -304,6 +346,10 @@ def main():
                 lines.append(f"{name} chain {index} broken: {fault}")
                 continue
             lines.append(f"{name} chain {index} " + describe(*chains[index][:2]))
+            for _, flop in chains[index][2]:
+                if is_spare(flop):
+                    faults += 1
+                    lines.append(f"{name} spare register {unescaped(flop)} on chain {index}")
         if all(chains.values()):
             SUBCHAINS[name] = chains
 
@@ -322,22 +368,30 @@ def main():
             lines.append(f"{top.name} chain {index} holds no flop")
             continue
         traced[index] = flops
+        for part, flop in flops:
+            if not part and is_spare(flop):
+                faults += 1
+                lines.append(f"{top.name} spare register {unescaped(flop)} on chain {index}")
         parts = sorted({part or top.name for part, _ in flops})
         lines.append(f"{top.name} chain {index} " + describe(count, inverted) + f", through {' '.join(parts)}")
         plusargs.append(f"+scan_length_{index}={count} +scan_invert_{index}={inverted % 2}")
 
-    # every scan flop on exactly one chain, once all chains are traced
+    # every scan flop but the spares on exactly one chain, once all chains are traced
     if len(selected) == width and not faults:
         on_chains = [flop for flops in traced.values() for flop in flops]
-        scan_flops = sum(1 for cell, _, _ in top.instances if SCAN_FLOP.match(cell))
+        scan_flops = sum(1 for cell, name, _ in top.instances if SCAN_FLOP.match(cell) and not is_spare(name))
+        spare_count = len(spares[top.name])
         for cell, _, _ in top.instances:
             if cell in SUBCHAINS:
-                scan_flops += sum(1 for inner, _, _ in LIBRARY[cell].instances if SCAN_FLOP.match(inner))
+                scan_flops += sum(1 for inner, name, _ in LIBRARY[cell].instances
+                                  if SCAN_FLOP.match(inner) and not is_spare(name))
+                spare_count += len(spares[cell])
         if len(set(on_chains)) != len(on_chains) or len(on_chains) != scan_flops:
             faults += 1
             lines.append(f"{len(on_chains)} places on chains for {scan_flops} scan flops")
         else:
-            lines.append(f"every one of {scan_flops} scan flops is on exactly one chain")
+            lines.append(f"every one of {scan_flops} scan flops is on exactly one chain, and none of "
+                         f"{spare_count} spare registers")
     else:
         lines.append(f"chains traced: {len(traced)} of {width}; flop coverage not checked")
     for name, (module, _) in netlists.items():
