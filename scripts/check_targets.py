@@ -20,6 +20,8 @@ THROUGHPUT_MIN = 235.9
 LATENCY_MAX = 18
 LANES = 4
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+HOLD_NAME = re.compile(r"^hold\d+$")
+SPARE_NAME = re.compile(r"^spare_g(\d+)_(?:tie(lo|hi)|([a-z0-9]+)_\d+)$")
 VERILOG_WORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1"}
 
 
@@ -89,44 +91,117 @@ class Report:
         if not ok:
             self.failures += 1
 
+    def note(self, text):
+        print("      " + text)
 
-def utilisation_of(path, masters):
+
+def read_spare_mix(path):
+    """{kind: cell} of a level's spare group."""
+    cells = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split("#")[0].split()
+        if not words:
+            continue
+        if len(words) != 4 or not words[2].isdigit() or words[3] not in ("lo", "hi"):
+            raise InputError(f"{path}:{number}: unparsed line: {line}")
+        cells[words[0]] = words[1]
+    if not cells:
+        raise InputError(f"{path} holds no spare cells")
+    return cells
+
+
+def spare_of(name, master, mix):
+    """The spare group of a spare instance, or None for any other. Hold buffers and spares are known by name
+    alone, so a name that starts like either must fit it exactly."""
+    if name.startswith("hold"):
+        if not HOLD_NAME.match(name) or not re.match(r"(BUF|HB)", master):
+            raise InputError(f"{name} ({master}) starts like a hold buffer but is not a buffer named hold<N>")
+        return None
+    if not name.startswith("spare"):
+        return None
+    found = SPARE_NAME.match(name)
+    if not found:
+        raise InputError(f"{name} starts like a spare but is not named spare_g<N>_<kind>_<copy> or "
+                         "spare_g<N>_tielo/tiehi")
+    group, tie, kind = found.groups()
+    if tie:
+        expected = f"TIE{tie.upper()}"
+        ok = master.startswith(expected)
+    else:
+        if kind not in mix:
+            raise InputError(f"spare {name} is of a kind that the level's spare mix does not list")
+        expected = mix[kind]
+        ok = master == expected
+    if not ok:
+        raise InputError(f"spare {name} is a {master}, not {expected}")
+    return int(group)
+
+
+def utilisation_of(path, masters, mix):
     dbu, rows, components = read_def(path)
 
     # Rows step along x only, so each is one cell high.
     heights = {round(height, 4) for width, height, klass in masters.values() if klass == ["CORE"]}
     if len(heights) != 1:
         raise InputError(f"cell LEFs give {len(heights)} cell heights, one expected")
-    left, bottom, right, top = core_box(dbu, rows, heights.pop())
-    core = (right - left) * (top - bottom)
-    cells = macros = 0.0
-    skipped = 0
+    site_height = heights.pop()
+    left, bottom, right, top = core_box(dbu, rows, site_height)
+    found = {"core": (right - left) * (top - bottom), "size": (right - left, top - bottom),
+             "rows": sum(across * step_x / dbu * site_height for x, y, across, up, step_x, step_y in rows),
+             "cells": 0.0, "macros": 0.0, "skipped": 0, "spares": 0, "spare_area": 0.0}
+    groups = set()
     for name, master, place in components:
         if master not in masters:
             raise InputError(f"no LEF macro {master} for {name}")
         width, height, klass = masters[master]
         if klass[0] == "CORE" and klass[1:] == ["SPACER"]:
-            skipped += 1
+            found["skipped"] += 1
             continue
         if klass[0] == "BLOCK":
-            macros += width * height
-        else:
-            cells += width * height
-    return 100 * (cells + macros) / core, cells, macros, skipped, (right - left, top - bottom)
+            found["macros"] += width * height
+            continue
+        found["cells"] += width * height
+        group = spare_of(name, master, mix)
+        if group is not None:
+            groups.add(group)
+            found["spares"] += 1
+            found["spare_area"] += width * height
+    found["groups"] = len(groups)
+    return found
+
+
+def without_spares(label, found, denominator, report):
+    share = 100 * found["spare_area"] / found["cells"] if found["cells"] else 0.0
+    used = found["cells"] - found["spare_area"] + (found["macros"] if denominator == "core" else 0.0)
+    report.note(f"{label} without spares {100 * used / found[denominator]:.2f}%: {found['spares']} spare cells in "
+                f"{found['groups']} groups, {found['spare_area']:.1f} um2 or {share:.2f}% of the "
+                f"{found['cells']:.0f} um2 of standard cells")
 
 
 def check_utilisation(arguments, report):
     masters = read_lef(arguments.lef)
-    placed, cells, macros, _, core = utilisation_of(arguments.lane_placed_def, masters)
+    lane_mix = read_spare_mix(arguments.lane_spare_mix)
+    found = utilisation_of(arguments.lane_placed_def, masters, lane_mix)
+    placed = 100 * (found["cells"] + found["macros"]) / found["core"]
     report.check(abs(placed - UTILISATION) <= PLACED_BAND,
-                 f"partition utilisation at placement {placed:.2f}%: {cells:.0f} um2 of cells and taps and "
-                 f"{macros:.0f} um2 of macros over a core of {core[0]:.2f} x {core[1]:.2f} um; target "
-                 f"{UTILISATION:.1f}% +- {PLACED_BAND:.1f}")
-    routed, cells, macros, skipped, core = utilisation_of(arguments.lane_def, masters)
+                 f"partition utilisation at placement {placed:.2f}% with spares: {found['cells']:.0f} um2 of cells "
+                 f"and taps and {found['macros']:.0f} um2 of macros over a core of {found['size'][0]:.2f} x "
+                 f"{found['size'][1]:.2f} um; target {UTILISATION:.1f}% +- {PLACED_BAND:.1f}")
+    without_spares("partition utilisation at placement", found, "core", report)
+    found = utilisation_of(arguments.lane_def, masters, lane_mix)
+    routed = 100 * (found["cells"] + found["macros"]) / found["core"]
     report.check(abs(routed - UTILISATION) <= UTILISATION_BAND,
-                 f"partition utilisation routed {routed:.2f}% with the clock tree and hold buffers: {cells:.0f} um2 "
-                 f"of cells and taps ({skipped} fill and decap cells left out); bound {UTILISATION:.0f}% "
-                 f"+- {UTILISATION_BAND:.0f}")
+                 f"partition utilisation routed {routed:.2f}% with the clock tree, hold buffers and spares: "
+                 f"{found['cells']:.0f} um2 of cells and taps ({found['skipped']} fill and decap cells left out); "
+                 f"bound {UTILISATION:.0f}% +- {UTILISATION_BAND:.0f}")
+    without_spares("partition utilisation routed", found, "core", report)
+
+    # The top has no utilisation target. Its own cells are given over its rows, which leave out the lanes.
+    found = utilisation_of(arguments.top_def, masters, read_spare_mix(arguments.top_spare_mix))
+    report.note(f"top utilisation routed {100 * found['cells'] / found['rows']:.2f}% with spares: "
+                f"{found['cells']:.0f} um2 of cells and taps over {found['rows']:.0f} um2 of rows "
+                f"({found['skipped']} fill and decap cells left out)")
+    without_spares("top utilisation routed", found, "rows", report)
 
 
 def check_channels(arguments, report):
@@ -285,7 +360,8 @@ def check_bench(arguments, report):
 
 
 CHECKS = {
-    "utilisation": (check_utilisation, ("lane_placed_def", "lane_def", "lef")),
+    "utilisation": (check_utilisation, ("lane_placed_def", "lane_def", "top_def", "lef", "lane_spare_mix",
+                                        "top_spare_mix")),
     "channels": (check_channels, ("top_def", "lef")),
     "slvt": (check_slvt, ("lane_netlist", "top_netlist")),
     "clocks": (check_clocks, ("flat",)),
@@ -299,6 +375,8 @@ def main():
     parser.add_argument("--lane-def", help="final DEF of ifec_lane")
     parser.add_argument("--top-def", help="final DEF of ifec_top")
     parser.add_argument("--lef", nargs="+", help="technology, cell, SRAM and lane LEF")
+    parser.add_argument("--lane-spare-mix", help="spare group of ifec_lane (kind, cell, count, tie)")
+    parser.add_argument("--top-spare-mix", help="spare group of ifec_top")
     parser.add_argument("--lane-netlist", help="final netlist of ifec_lane")
     parser.add_argument("--top-netlist", help="final netlist of ifec_top")
     parser.add_argument("--flat", nargs="+", help="summaries of the flat run")

@@ -23,26 +23,54 @@ if {[info exists env(HOLD_SPEF)] && $env(HOLD_SPEF) ne ""} {
 set block [ord::get_db_block]
 
 # hold buffers
-# repair_timing -hold names every buffer that it inserts hold<N>, and no other step of the flow uses that prefix.
+# repair_timing -hold names every buffer that it inserts hold<N>, the recovery stage names its own hold cells the
+# same way, and no other step of the flow uses that prefix.
 set buffers [dict create]
 foreach inst [$block getInsts] {
-    if {[string match hold* [$inst getName]]} { dict set buffers [$inst getName] $inst }
+    if {![string match hold* [$inst getName]]} continue
+    if {![regexp {^hold\d+$} [$inst getName]]} {
+        error "hold_buffers: [$inst getName] starts like a hold buffer but is not named hold<N>"
+    }
+    dict set buffers [$inst getName] $inst
 }
 
 # count against the stage logs up to this database
+# The recovery stage takes out buffers that are not needed and may insert others, by the repair or by hand.
+# Its "recover: inserted" line counts every cell that the stage added, the repair's among them, so where a log
+# has that line the repair's own lines in it are not added again.
 set stage [file rootname [file tail $database]]
-set logged 0
+set inserted 0
+set removed 0
 set logs {}
 foreach log [lsort [glob -nocomplain -directory $env(HOLD_LOGS) {[0-9]_*.log}]] {
     if {[string compare [file rootname [file tail $log]] $stage] > 0} continue
     set file [open $log]
-    foreach {line count} [regexp -all -inline {Inserted (\d+) hold buffers} [read $file]] { incr logged $count }
+    set text [read $file]
     close $file
+    set repaired 0
+    foreach {line count} [regexp -all -inline {Inserted (\d+) hold buffers} $text] { incr repaired $count }
+    set recovered [regexp -all -inline {recover: inserted (\d+) hold cells} $text]
+    if {$recovered eq {}} {
+        incr inserted $repaired
+    } else {
+        set added [tcl::mathop::+ {*}[lmap {line count} $recovered { set count }]]
+        if {$added < $repaired} {
+            error "hold_buffers: [file tail $log] says the recovery inserted $added hold cells, fewer than its\
+                repair's $repaired"
+        }
+        incr inserted $added
+    }
+    foreach {line count} [regexp -all -inline {recover: removed (\d+) hold buffers} $text] { incr removed $count }
     lappend logs [file tail $log]
 }
 if {$logs eq {}} { error "hold_buffers: no stage logs up to $stage in $env(HOLD_LOGS)" }
+if {$removed > $inserted} {
+    error "hold_buffers: the logs up to $stage remove $removed hold buffers, but insert only $inserted"
+}
+set logged [expr {$inserted - $removed}]
 if {[dict size $buffers] > $logged} {
-    error "hold_buffers: [dict size $buffers] cells are named hold*, but the logs count $logged hold buffers"
+    error "hold_buffers: [dict size $buffers] cells are named hold<N>, but the logs leave $logged hold buffers\
+        ($inserted inserted, $removed removed)"
 }
 
 # leaf driver and clock gate of every clock pin
@@ -284,7 +312,8 @@ proc mean {values} {
 set report [open $reports/$step.txt w]
 puts $report "database $database"
 puts $report "parasitics [expr {[info exists env(HOLD_SPEF)] && $env(HOLD_SPEF) ne {} ? $env(HOLD_SPEF) : {estimated from placement}}]"
-puts $report "hold buffers [dict size $buffers], against $logged inserted by the logs up to $stage ([join $logs {, }])"
+puts $report "hold buffers [dict size $buffers], against $logged left by the logs up to $stage ($inserted inserted,\
+    $removed removed by recovery; [join $logs {, }])"
 puts $report "chains [dict size $chains], longest [tcl::mathfunc::max 0 {*}[lmap chain [dict values $chains] { lindex $chain 1 }]] buffers"
 puts $report "hold margin $margin ps, times at FF in ps"
 puts $report ""
