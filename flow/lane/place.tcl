@@ -8,12 +8,6 @@ buffer_ports -inputs -outputs
 set density [expr {[info exists env(PLACE_DENSITY)] ? $env(PLACE_DENSITY) : 0.68}]
 global_placement -timing_driven -density $density
 
-# spare groups
-# The lattice's diagonal half (15 by 12.8 um) is 19.7 um, and 5 um of the 25 um reach is left for the group's own
-# width and legalisation.
-source [file join [file dirname [info script]] .. spares.tcl]
-add_spares [ord::get_db_block] 21.0 [file join [file dirname [info script]] spare_mix.txt] \
-    $reports/$step.spare_groups.tsv
 estimate_parasitics -placement
 if {[llength [info commands lane_repair_design]]} { lane_repair_design } else { repair_design }
 detailed_placement
@@ -21,6 +15,14 @@ detailed_placement
 # setup repair ahead of the tree, which may rebuild logic cones; registers keep their names
 estimate_parasitics -placement
 repair_timing -setup
+
+# spare groups
+# Every site must lie within 25 um of a group, and the groups are planned to 21 um, leaving 4 um for their
+# own width and legalisation. They come in after the repairs, which they would otherwise steer: put in ahead
+# of them, they took the placed utilisation from 56.2% to 56.5%, 0.14 points more than their own area.
+source [file join [file dirname [info script]] .. spares.tcl]
+add_spares [ord::get_db_block] 21.0 [file join [file dirname [info script]] spare_mix.txt] \
+    $reports/$step.spare_groups.tsv
 detailed_placement
 improve_placement
 check_placement

@@ -30,12 +30,6 @@ foreach name {u_lane1 u_lane2} {
 # placement
 global_placement -timing_driven -density 0.6
 
-# spare groups
-# The same lattice as the lane's, 30 by 25.65 um with a 20 um reach, over the whole die. Points over the lanes
-# move to the nearest rows of the margins or the spine, and those that add no site are dropped.
-source [file join [file dirname [info script]] .. spares.tcl]
-add_spares $block 21.0 [file join [file dirname [info script]] spare_mix.txt] \
-    $reports/$step.spare_groups.tsv
 estimate_parasitics -placement
 if {[llength [info commands top_repair_design]]} { top_repair_design } else { repair_design }
 
@@ -43,6 +37,11 @@ if {[llength [info commands top_repair_design]]} { top_repair_design } else { re
 # The outer lanes' reset and scan pins lie 80 to 300 um from the spine, further than the repair of
 # slew alone buffers well.
 repair_timing -setup
+
+# spare groups, planned to 21 um as in the lane, after the repairs
+source [file join [file dirname [info script]] .. spares.tcl]
+add_spares $block 21.0 [file join [file dirname [info script]] spare_mix.txt] \
+    $reports/$step.spare_groups.tsv
 detailed_placement
 improve_placement
 
