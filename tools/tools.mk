@@ -17,3 +17,4 @@ PYTHON = python3
 
 # procedures that give the layout scripts the router's own options
 PNR_HOOKS = tools/pnr_hooks.tcl
+FLAT_HOOKS = tools/flat_hooks.tcl
