@@ -28,7 +28,7 @@ define flat_session
 	@mkdir -p $(7)/logs
 	@echo "flat $(1) $(2): $(7)/logs/$(1)_$(2).log"
 	@FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(LIBS_$(2))" SRAM_LIB=$(SRAM_LIB) LANE_NETLIST=$(3) TOP_NETLIST=$(4) \
-	  LANE_SPEF=$(5) TOP_SPEF=$(6) TOP_SDC=$(FLAT_SDC) FLAT_OUT=$(7) FLAT_PREFIX=$(8) \
+	  LANE_SPEF=$(5) TOP_SPEF=$(6) TOP_SDC=$(FLAT_SDC) FLAT_OUT=$(7) FLAT_PREFIX=$(8) FLAT_HOOKS=$(FLAT_HOOKS) \
 	  $(PNR) scripts/flat_timing.tcl > $(7)/logs/$(1)_$(2).log 2>&1 || { tail -n 20 $(7)/logs/$(1)_$(2).log; exit 1; }
 
 endef
@@ -217,6 +217,6 @@ flat-soft-arrivals: THREADS = $(FLAT_THREADS)
 flat-soft-arrivals:
 	@mkdir -p $(FLAT)/logs
 	@FLAT_LIBS="$(LIBS_FF)" SRAM_LIB=$(SRAM_LIB) LANE_NETLIST=$(LANE_NETLIST) TOP_NETLIST=$(TOP_NETLIST) \
-	  LANE_SPEF=$(LANE_SPEF_FF) TOP_SPEF=$(TOP_SPEF_FF) TOP_SDC=$(FLAT_SDC) SOFT_OUT=$(SOFT_OUT) \
+	  LANE_SPEF=$(LANE_SPEF_FF) TOP_SPEF=$(TOP_SPEF_FF) TOP_SDC=$(FLAT_SDC) SOFT_OUT=$(SOFT_OUT) FLAT_HOOKS=$(FLAT_HOOKS) \
 	  $(PNR) scripts/soft_arrivals.tcl > $(FLAT)/logs/soft_arrivals.log 2>&1 || { tail -n 20 $(FLAT)/logs/soft_arrivals.log; exit 1; }
 	@cat $(SOFT_OUT)

@@ -10,3 +10,6 @@ set lanes [lsort -dictionary [lmap cell [get_cells -filter "ref_name == ifec_lan
 if {[llength $lanes] != 4} { error "flat_load: [llength $lanes] instances of ifec_lane, 4 expected" }
 read_spef $env(TOP_SPEF)
 foreach lane $lanes { read_spef -path $lane $env(LANE_SPEF) }
+
+# the timer's own reading options, where the build gives them
+if {[info exists env(FLAT_HOOKS)] && $env(FLAT_HOOKS) ne ""} { source $env(FLAT_HOOKS) }
