@@ -113,6 +113,9 @@ picture:
 	$(MAKE) lane-picture LANE_PICTURE_DEF=$(LANE)/6_final.def LANE_PICTURE=$(BUILD)/pictures/ifec_lane-routed.png \
 	  LANE_PICTURE_WIDTH=1600
 	$(MAKE) top-picture TOP_PICTURE_DEF=$(TOP)/6_final.def TOP_PICTURE=$(BUILD)/pictures/ifec_top-routed.png
+	PICTURE_SPARES=1 $(MAKE) lane-picture LANE_PICTURE_DEF=$(LANE)/6_final.def \
+	  LANE_PICTURE=$(BUILD)/pictures/ifec_lane-spares.png LANE_PICTURE_WIDTH=1600
+	PICTURE_SPARES=1 $(MAKE) top-picture TOP_PICTURE_DEF=$(TOP)/6_final.def TOP_PICTURE=$(BUILD)/pictures/ifec_top-spares.png
 
 # hand-off views of both levels, their manifest and checks, and the pin map
 include flow/handoff.mk

@@ -293,7 +293,17 @@ File                           Corner, mode  Contents
 ``ifec_lane/ifec_lane.v``      -             routed gate netlist
 ``ifec_lane/ifec_lane.spef``   slow, fast    parasitics of the lane, for each of the four instances
 ``ifec_lane/ifec_lane.*.sdc``  func, shift   the lane's constraints, one file per mode
+``spare_cells.tsv``            -             every spare cell of both levels: level, group, instance, cell and
+                                             place in um
 =============================  ============  ===================================================================
+
+The spare list is written by ``make lane-spares`` and ``make top-spares``
+(``scripts/check_spares.py``) only when every group of the final layout is
+complete, no spare has been lost since placement, every spare input is on its
+group's tie net with every output open, and every row site lies within 25 um
+of every cell of some group. The groups and their mix are described in the
+specification (Floorplan, Spare cells). A lane change uses the spares inside
+the lane and is seen at the top only through the lane's views.
 
 The kit has one set of extraction rules, so one extraction serves both
 corners at each level. The register files (``fakeregfile_128x64``) have no

@@ -15,8 +15,9 @@ LANE_SYNTH_DERATE = 1.15
 
 # Setup margin of the repairs behind the clock tree, in ps. The steps read the layout by the tables alone, as the
 # sign-off does, and at the sign-off's 200 worst endpoints of the routed lane that reading came out 2.2 ps below
-# the sign-off's on average and at most 5.7 ps above it (run lane-10). 10 ps covers the largest gap with 4 ps to
-# spare for what a new layout moves.
+# the sign-off's on average and at most 5.7 ps above it (run lane-10). With two inputs on one net timed arc by
+# arc it came out 2.5 ps below on average and at most 7.4 ps above (run lane-16), all of that the difference of
+# the two extractions. 10 ps covers the largest gap with 2.6 ps to spare for what a new layout moves.
 LANE_SETUP_MARGIN ?= 10
 
 # what every layout step is given
