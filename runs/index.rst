@@ -50,6 +50,11 @@ flat-08    flat, release 1.1 build                     flat        +20.1       0
 lane-15    release 1.1, whole sign-off (--release)     sign-off    +24.0       0           +7.3          0         0           12,264
 top-16     release 1.1, whole sign-off (--release)     sign-off    +34.9       0           +8.4          0         0           112,499 (die)
 lane-16    final reading, two inputs on one net        routed      +15.5       0           +7.4          0         0           12,264
+lane-17    spares, recovery stage on 1.1 and 1.2       routed      +11.0       0           +5.2          0         0           12,218
+lane-18    1.2 development build, whole (--record)     sign-off    +11.3       0           +4.9          0         0           12,218
+top-17     top over lane-18's views (--record)         sign-off    +44.7       0           +6.1          0         0           112,499 (die)
+flat-09    flat, lane-18 and top-17                    flat        +11.0       0           +5.2          n/a       n/a         n/a
+lane-19    final reading of lane-18's layout           routed      +11.0       0           +5.2          0         0           12,218
 =========  ==========================================  ==========  ==========  ==========  ============  ========  ==========  =================
 
 Rows lane-01 to top-04 were made on earlier versions of the RTL, before it was committed. Rows
@@ -91,3 +96,12 @@ Row lane-16 is the router's final reading of release 1.1's lane (``lane-15``) af
 took a gate's inputs on one net one by one, as the sign-off does (``runs/lane-16-readings-trace.rst``).
 ``make lane-readings`` passes on it. Overflow, DRC and area are those of the release layout, which was
 not laid out again.
+
+Row lane-17 covers the spare grid and the recovery stage: its first trial on release 1.1's routed
+databases, the three ways of placing the groups, the spares' move behind the placement repairs, and the
+router's reading at the end of the development build of 1.2 (``runs/lane-17-spares-recovery.rst``). Rows
+lane-18, top-17 and flat-09 are that build: the lane's whole run with ``--record`` (SIGNOFF PASS, 29 passed,
+lock and frozen included) and the top's checks that carry recorded figures, frozen included, with
+``--record`` (``runs/lane-18-development-1.2.rst``). Row lane-19 is ``make lane-readings`` on lane-18's
+layout, which fails on two endpoints by the difference of the two extractions
+(``runs/lane-19-readings-1.2.rst``).

@@ -3,32 +3,32 @@ ifec_lane,bench_latency_cycles,15
 ifec_lane,bench_latency_duty_cycles,15
 ifec_lane,bench_latency_idle_run_cycles,18
 ifec_lane,bench_throughput_gbps,235.99
-ifec_lane,cell_area_um2,12264.3
+ifec_lane,cell_area_um2,12217.9
 ifec_lane,core_area_um2,22920.7
 ifec_lane,die_area_um2,23085
 ifec_lane,excepted_endpoints,0
 ifec_lane,exceptions,1
-ifec_lane,hold_slack_ns,0.007266
+ifec_lane,hold_slack_ns,0.004929
 ifec_lane,period_ns,0.678
-ifec_lane,power_mw,105.579
-ifec_lane,setup_slack_ns,0.023996
+ifec_lane,power_mw,105.49
+ifec_lane,setup_slack_ns,0.011278
 ifec_lane,synth_cells,69223
 ifec_lane,timed_endpoints,75613
-ifec_lane,wire_length_um,715384
+ifec_lane,wire_length_um,717012
 ifec_top,bench_cycles,3524
 ifec_top,bench_latency_cycles,16
 ifec_top,bench_latency_duty_cycles,17
 ifec_top,bench_throughput_gbps,235.988
-ifec_top,cell_area_um2,1994.91
+ifec_top,cell_area_um2,1981.52
 ifec_top,core_area_um2,112475
 ifec_top,die_area_um2,112499
 ifec_top,excepted_endpoints,13877
 ifec_top,exceptions,11
-ifec_top,hold_slack_ns,0.008446
+ifec_top,hold_slack_ns,0.006055
 ifec_top,max_delays_ns,5.678
 ifec_top,period_ns,0.678
-ifec_top,power_mw,430.809
-ifec_top,setup_slack_ns,0.034853
-ifec_top,synth_cells,9156
+ifec_top,power_mw,430.165
+ifec_top,setup_slack_ns,0.044706
+ifec_top,synth_cells,9181
 ifec_top,timed_endpoints,19816
-ifec_top,wire_length_um,168115
+ifec_top,wire_length_um,166800
