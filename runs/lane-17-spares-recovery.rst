@@ -25,6 +25,11 @@ incremental route took under two minutes at either level. The sign-off's ``froze
 lane's result against the routed DEF, passed 7 of 7 items with ``cells_removed=939``, ``cells_moved=0`` and
 ``nets_rerouted=1738`` (the router moves neighbours' wires too).
 
+The lane was then signed off for power alone before and after the trial, each DEF in place of the final
+one in a scratch copy of the project: 105.58 mW before and 105.39 mW after, 0.190 mW lower, where the 939
+removed buffers carried 0.223 mW in the table before it. The rest of their power, the switching of their
+output nets, is now drawn by the cells that drove them.
+
 Spare grid
 ----------
 

@@ -72,8 +72,8 @@ the buffer. A power recovery on the recovered lane (``repair_timing -recover_pow
 margin, and the recovery keeps the margin. The lane's shortfall stands in ``signoff/pending`` as
 ``ifec_lane-recovery-power``.
 
-Lane 1.1 was also read for power before and after the first trial of the stage (``lane-17``, 939 buffers
-removed); see the table there.
+The first trial of the stage, on release 1.1's lane (``lane-17``), fell short the same way: 0.190 mW lower
+against the 0.223 mW of its 939 removed buffers.
 
 Other checks of the build
 -------------------------
