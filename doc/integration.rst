@@ -3,7 +3,7 @@ Hunedoara-IFEC integration notes
 ================================
 
 Hunedoara-IFEC is a hard block that decodes the four line lanes of the receive
-path. It measures 320 x 351.56 um (run top-16, the layout of release 1.1).
+path. It measures 320 x 351.56 um (run top-18, the layout of release 1.2).
 The equalizers abut the west edge and
 drive the soft bits of one lane each. The corrected symbols leave on the east
 edge toward the host-side gearbox, which sits across a channel. The register
@@ -25,7 +25,7 @@ edge. ``make pin-map`` writes it from the top's final DEF with
 run and the commit that it came from. The supply pins are left out of it and
 are described under Supply and package.
 
-Every figure in the following table is from run top-16 (release 1.1). The
+Every figure in the following table is from run top-18 (release 1.2). The
 pitch column gives the commonest step along the edge and its range.
 
 ======================  ====  ====  ======  ================================================  ============================  ==============
@@ -72,7 +72,7 @@ lane 2 is therefore next to the spine, and bit 0 of lane 3 faces the channel
 between lanes 2 and 3. The equalizers of lanes 2 and 3 must drive their
 outputs in this reversed order.
 
-In run top-16, 396 of the 642 soft pins of a lane are on M4 and 246 on M6,
+In run top-18, 396 of the 642 soft pins of a lane are on M4 and 246 on M6,
 placed in bit order over the free places of both layers.
 
 Symbol and other pins
@@ -85,7 +85,13 @@ ports 1, 2 and 3. They leave the lane switch in the spine, so mirroring does
 not affect them. Output port k carries lane LANE_MAP[k], which is the
 identity after reset.
 
-The AHB, clock, reset, mode and scan pins are on M4 at the spine's west end.
+The AHB, clock, reset, mode and scan pins are on M4 at the spine's west end,
+between 160.812 and 190.764 um. The pin placer orders them by the cells that
+they reach, so a new placement of the top can reorder them within that range:
+in release 1.2, whose top was placed again with its spare cells, 68 of them
+(AHB data, address and control, ``hclk``, ``core_rst_n``, ``test_mode`` and two
+``scan_out`` bits) stand at other heights than in release 1.1, all within the
+range. The soft and symbol pins did not move.
 
 Soft input
 ==========
@@ -225,14 +231,15 @@ as the chain holds flops.
 =====================  ===================  ==========  ======================  ==================================
 Scan bit               Chain                Clock       Flops                   Source
 =====================  ===================  ==========  ======================  ==================================
-0                      top                  core_clk    1,855                   run top-16
-1                      top                  hclk        761                     run top-16
-2 + 8 x lane + c       chain c of the lane  core_clk    1,881 or 1,882          run lane-15 (15,053 flops in
+0                      top                  core_clk    1,855                   run top-18
+1                      top                  hclk        761                     run top-18
+2 + 8 x lane + c       chain c of the lane  core_clk    1,881 or 1,882          run lane-20 (15,053 flops in
                                                                                 eighths, 1,881 for c = 0, 2, 5)
 =====================  ===================  ==========  ======================  ==================================
 
 The chain lengths follow from the flop counts and the stitching, not from
-the outline. The scan shift simulation of release 1.1 passed all 8 lane chains
+the outline. The spare registers (32 in each lane, 28 at the top) are on no
+chain. The scan shift simulation of release 1.2 passed all 8 lane chains
 and all 34 chains of the block. A full load therefore takes 1,882 shift cycles, 9.41 us at
 200 MHz. In shift mode ``scan_en`` and ``test_mode`` are both 1 and both
 clocks run at 200 MHz. ``test_mode`` bypasses the core reset synchroniser,
@@ -256,13 +263,13 @@ drops add.
 ===========  ======================  ==========================  =============
 Level        Share                   Static drop                 Run
 ===========  ======================  ==========================  =============
-lane         1.0%                    VDD 0.70%, VSS 0.54%        lane-15
-top          2.0%                    VDD 1.40%, VSS 1.62%        top-16
-both         3.0%                    VDD 2.10%, VSS 2.16%        lane-15, top-16
+lane         1.0%                    VDD 0.69%, VSS 0.58%        lane-20
+top          2.0%                    VDD 1.40%, VSS 1.62%        top-18
+both         3.0%                    VDD 2.09%, VSS 2.20%        lane-20, top-18
 ===========  ======================  ==========================  =============
 
-Run top-16 gives 431 mW for the block at the typical corner (0.7 V), with
-each lane at the 106 mW of its own run, lane-15. That is about 0.62 A on each
+Run top-18 gives 430 mW for the block at the typical corner (0.7 V), with
+each lane at the 105 mW of its own run, lane-20. That is about 0.61 A on each
 rail, or about 9 mA a VDD bump and 10 mA a VSS bump if the bumps share it
 evenly.
 
@@ -334,7 +341,7 @@ top DEF (place, and orientation R0, R0, MX, MX from north to south). Any view
 that cannot be read, or a section that is missing, fails the check.
 ``make views-cases`` writes damaged copies of the same views
 (``tests/cases/make_views_cases.py``) and requires the check to fail on each
-at the item that was damaged. On the views of release 1.1 (runs lane-15 and top-16, built at
-commit 8b37d36) every item agreed, and all six damaged copies failed at their
+at the item that was damaged. On the views of release 1.2 (runs lane-20 and top-18, built at
+commit a8e6337) every item agreed, and all six damaged copies failed at their
 items. ``make views-snippets`` runs the same cases on the small hand-written
 views in ``tests/cases/views``.

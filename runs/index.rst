@@ -55,6 +55,9 @@ lane-18    1.2 development build, whole (--record)     sign-off    +11.3       0
 top-17     top over lane-18's views (--record)         sign-off    +44.7       0           +6.1          0         0           112,499 (die)
 flat-09    flat, lane-18 and top-17                    flat        +11.0       0           +5.2          n/a       n/a         n/a
 lane-19    final reading of lane-18's layout           routed      +11.0       0           +5.2          0         0           12,218
+flat-10    flat, release 1.2 build                     flat        +11.0       0           +5.2          n/a       n/a         n/a
+lane-20    release 1.2, whole sign-off (--release)     sign-off    +11.3       0           +4.9          0         0           12,218
+top-18     release 1.2, whole sign-off (--release)     sign-off    +44.7       0           +6.1          0         0           112,499 (die)
 =========  ==========================================  ==========  ==========  ==========  ============  ========  ==========  =================
 
 Rows lane-01 to top-04 were made on earlier versions of the RTL, before it was committed. Rows
@@ -105,3 +108,6 @@ lock and frozen included) and the top's checks that carry recorded figures, froz
 ``--record`` (``runs/lane-18-development-1.2.rst``). Row lane-19 is ``make lane-readings`` on lane-18's
 layout, which fails on two endpoints by the difference of the two extractions
 (``runs/lane-19-readings-1.2.rst``).
+
+Rows flat-10, lane-20 and top-18 are release 1.2, built from a clean clone of commit a8e6337 beside the
+locked copies and signed off there with ``--release`` (``runs/release-1.2.rst``).
