@@ -1,5 +1,5 @@
 Lane 17: spare cells and the recovery stage, both levels
-=======================================================
+========================================================
 
 Release 1.1 had no spare cells, and its hold repairs left buffers on paths that meet hold without them on
 the final extraction. This record covers the runs that decided the spare grid and the recovery stage, on
@@ -37,14 +37,14 @@ A group must stand within 25 um of every site. Three ways of placing the groups 
 placed rows, whose area is three thin strips (the west margin, 3 um wide, the spine's east end, 15 um wide,
 and the spine, 23.8 um tall):
 
-=====================================================  ==========  ==========
-Placement of the groups                                 Top groups  Lane groups
-=====================================================  ==========  ==========
-lattice of 30 x 25.65 um over the die, points moved    46          30
-to the nearest rows, redundant points dropped
-greedy cover of sampled sites                           36          not run
-equal cells of each rectangle of rows (kept)            28          32
-=====================================================  ==========  ==========
+=======================================================  ==========  ===========
+Placement of the groups                                  Top groups  Lane groups
+=======================================================  ==========  ===========
+lattice of 30 x 25.65 um over the die, points moved to   46          30
+the nearest rows, redundant points dropped
+greedy cover of sampled sites                            36          not run
+equal cells of each rectangle of rows (kept)             28          32
+=======================================================  ==========  ===========
 
 With the top's smallest mix (0.93 um2 with ties) the 28 groups are 26.1 um2, 1.32% of the top's 1,982 um2 of
 standard cells, over the 0.5% that spares may take. No placement can meet both: a group reaches at most

@@ -1,5 +1,5 @@
 Lane 18, top 17, flat 09: release 1.2's figures on a development build
-=====================================================================
+======================================================================
 
 The development build of release 1.2's inputs (spares, recovery stage, the reading of ``lane-16``) laid out
 both levels with ``THREADS=6``. Its figures were recorded before the release build, by the lane's whole run

@@ -1,5 +1,5 @@
 Release 1.2: spare cells and a recovery stage on the routed database
-===================================================================
+====================================================================
 
 Build. A clean clone of commit a8e6337, made beside the folder that holds the locked copies and with an
 empty build folder, ran ``make signoff SIGNOFF_FLAGS=--release THREADS=6`` with an empty ``HOME``. The
