@@ -120,6 +120,9 @@ picture:
 # hand-off views of both levels, their manifest and checks, and the pin map
 include flow/handoff.mk
 
+# revision 2 of the top, a metal-only change on revision 1
+include flow/eco.mk
+
 # sign-off: every level rebuilt to GDS and its views, the whole command on the lane and then on the top,
 # and the project's own scripts
 .PHONY: signoff
