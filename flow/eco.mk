@@ -6,7 +6,8 @@ ECO_FILES = rtl/lane.f $(ECO_SOURCES)/top.f
 
 .PHONY: eco1-sources eco1-synth
 
-eco1-sources: $(ECO_SOURCES)/rtl/register_bank.sv $(ECO_SOURCES)/tb/ifec_top_tb.sv $(ECO_SOURCES)/top.f
+eco1-sources: $(ECO_SOURCES)/rtl/register_bank.sv $(ECO_SOURCES)/tb/ifec_top_tb.sv $(ECO_SOURCES)/tb/reset_x_tb.sv \
+  $(ECO_SOURCES)/top.f
 
 $(ECO_SOURCES)/rtl/register_bank.sv: rtl/register_bank.sv eco/register_bank.patch
 	@mkdir -p $(@D)
@@ -15,6 +16,10 @@ $(ECO_SOURCES)/rtl/register_bank.sv: rtl/register_bank.sv eco/register_bank.patc
 $(ECO_SOURCES)/tb/ifec_top_tb.sv: tb/ifec_top_tb.sv eco/ifec_top_tb.patch
 	@mkdir -p $(@D)
 	patch -s -o - tb/ifec_top_tb.sv eco/ifec_top_tb.patch > $@
+
+$(ECO_SOURCES)/tb/reset_x_tb.sv: tb/reset_x_tb.sv eco/reset_x_tb.patch
+	@mkdir -p $(@D)
+	patch -s -o - tb/reset_x_tb.sv eco/reset_x_tb.patch > $@
 
 $(ECO_SOURCES)/top.f: rtl/top.f
 	@mkdir -p $(@D)

@@ -19,6 +19,8 @@ MEMBER = re.compile(r"^spare_g(\d{2})_(\S+)$")
 TIE_CELLS = {"lo": "TIELOx1_ASAP7_75t_R", "hi": "TIEHIx1_ASAP7_75t_R"}
 UNCOUNTED = ("TAPCELL", "FILLER")
 LIST_COLUMNS = ("level", "group", "instance", "cell", "x_um", "y_um")
+TAKEN_COLUMN = "taken_by"
+UNCONNECTED = "-"
 SWAPPED = ("E", "W", "FE", "FW")
 SECTIONS = ("COMPONENTS", "NETS", "PINS", "SPECIALNETS", "BLOCKAGES", "VIAS", "GROUPS", "REGIONS", "FILLS", "SLOTS",
             "NONDEFAULTRULES", "PROPERTYDEFINITIONS", "SCANCHAINS", "STYLES", "PINPROPERTIES")
@@ -62,6 +64,21 @@ def read_mix(path):
     if len(set(kinds)) != len(kinds):
         raise InputError(f"{path} names a kind twice")
     return mix
+
+
+def read_patch(path):
+    """Connections of a gate-level patch: instance, pin and net, a net of - for a pin that the patch leaves open."""
+    patch = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        if len(words) != 3:
+            raise InputError(f"{path}:{number}: cannot read '{line.strip()}' as instance, pin and net")
+        patch.append(tuple(words))
+    if not patch:
+        raise InputError(f"{path} holds no connection")
+    return patch
 
 
 def read_lef(paths):
@@ -257,7 +274,40 @@ def check_placement(report, placed, final):
                 "names and cells compared")
 
 
-def check_ties(report, design, mix, masters, groups):
+def check_taken(report, design, mix, patch, path):
+    """Spares that the patch names must be cells of a group, and each of its connections must be in the DEF."""
+    members = expected_members(mix)
+    pin_nets = defaultdict(list)
+    for net, connections in design["nets"].items():
+        for instance, pin in connections:
+            pin_nets[(instance, pin)].append(net)
+
+    faults = []
+    taken = set()
+    unknown = set()
+    for instance, pin, net in patch:
+        found = MEMBER.match(instance)
+        if instance.startswith(PREFIX):
+            if (instance not in design["components"] or not found or found.group(2) not in members
+                    or members[found.group(2)][1] is None):
+                unknown.add(instance)
+                continue
+            taken.add(instance)
+        elif instance not in design["components"]:
+            unknown.add(instance)
+            continue
+        nets = pin_nets.get((instance, pin), [])
+        if nets != ([] if net == UNCONNECTED else [net]):
+            wanted = "open" if net == UNCONNECTED else f"on {net}"
+            faults.append(f"{instance} {pin} on {', '.join(nets) or 'no net'}, not {wanted} as the patch has it")
+    faults = [f"{instance} is {'no spare cell of a group' if instance.startswith(PREFIX) else 'not in the final DEF'}"
+              for instance in sorted(unknown)] + faults
+    report.item("taken", faults, f"{len(taken)} spare cells taken by {path}, its {len(patch)} connections "
+                "compared with the final DEF")
+    return taken
+
+
+def check_ties(report, design, mix, masters, groups, patch=()):
     members = expected_members(mix)
     pin_nets = defaultdict(list)
     for net, connections in design["nets"].items():
@@ -265,6 +315,9 @@ def check_ties(report, design, mix, masters, groups):
             if instance.startswith(PREFIX):
                 pin_nets[(instance, pin)].append(net)
 
+    # a pin that the patch names is held to it by the taken item, so neither its tie nor its net is checked here
+    changed = {(instance, pin) for instance, pin, _ in patch}
+    allowed = set(patch)
     faults = []
     inputs = outputs = 0
     for group, present in sorted(groups.items()):
@@ -276,6 +329,8 @@ def check_ties(report, design, mix, masters, groups):
             tie = members[suffix][1]
             for pin, direction in sorted(masters[master]["pins"].items()):
                 nets = pin_nets.get((instance, pin), [])
+                if (instance, pin) in changed:
+                    continue
                 if direction == "INPUT":
                     inputs += 1
                     if nets != [f"{prefix}_{tie}"]:
@@ -299,11 +354,16 @@ def check_ties(report, design, mix, masters, groups):
                 continue
             for instance, pin in design["nets"][net]:
                 found = MEMBER.match(instance)
+                if (instance, pin, net) in allowed:
+                    continue
                 if not instance.startswith(prefix + "_") or not found or found.group(2) not in members:
                     faults.append(f"{net} reaches {instance} {pin}, outside its group")
     cells = sum(len(present) for present in groups.values())
-    report.item("ties", faults, f"{inputs} inputs of {cells} spare cells on their group's tie net, "
-                f"{outputs} outputs open")
+    summary = f"{inputs} inputs of {cells} spare cells on their group's tie net, {outputs} outputs open"
+    if patch:
+        taken_pins = sum(1 for instance, _ in changed if instance.startswith(PREFIX))
+        summary += f", {taken_pins} pins of taken cells left to the patch"
+    report.item("ties", faults, summary)
 
 
 def cell_centre(component, masters, units):
@@ -394,6 +454,38 @@ def check_reach(report, design, masters, sites, groups, complete):
                 f"a complete group, {farthest}")
 
 
+def report_free_reach(design, masters, sites, mix, groups, complete, taken):
+    """For each kind, the row site farthest from the nearest free cell of that kind. This is a figure for the
+    next change, held to no limit, since every cell that a change takes leaves a gap."""
+    units = design["units"]
+    for kind, _, count, _ in mix:
+        points = []
+        for group in complete:
+            for copy in range(count):
+                suffix = f"{kind}_{copy}"
+                if f"{PREFIX}g{group}_{suffix}" not in taken:
+                    points.append(cell_centre(groups[group][suffix], masters, units))
+        if not points:
+            print(f"free reach   {kind:6} none free")
+            continue
+        xs = numpy.array([point[0] for point in points], dtype=numpy.int64)
+        ys = numpy.array([point[1] for point in points], dtype=numpy.int64)
+        largest = (-1, None)
+        for row in design["rows"]:
+            width, height = (round(value * units) for value in sites[row["site"]])
+            positions = 2 * row["x"] + width + 2 * row["dx"] * numpy.arange(row["columns"], dtype=numpy.int64)
+            for line in range(row["rows"]):
+                y = 2 * (row["y"] + line * row["dy"]) + height
+                squares = ((positions[:, None] - xs[None, :]) ** 2 + ((ys - y) ** 2)[None, :]).min(axis=1)
+                index = int(squares.argmax())
+                if squares[index] > largest[0]:
+                    largest = (int(squares[index]), (positions[index] / 2 / units, y / 2 / units))
+        distance = math.sqrt(largest[0]) / 2 / units
+        beyond = f", beyond the {REACH:.0f} um reach" if distance > REACH else ""
+        print(f"free reach   {kind:6} {len(points)} free, farthest site {distance:.3f} um from one{beyond}, "
+              f"centred at ({largest[1][0]:.3f}, {largest[1][1]:.3f})")
+
+
 def area_of(names, design, masters):
     area = 0.0
     for name in names:
@@ -411,6 +503,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF")
     parser.add_argument("--mix", required=True, help="the level's mix: kind, cell, count, tie")
     parser.add_argument("--list", required=True, help="spare list to write when every item passes")
+    parser.add_argument("--taken", help="gate-level patch (instance, pin, net) whose spare cells a change took")
     arguments = parser.parse_args()
 
     listing = Path(arguments.list)
@@ -418,6 +511,7 @@ def main():
     report = Report()
     try:
         mix = read_mix(arguments.mix)
+        patch = read_patch(arguments.taken) if arguments.taken else []
         masters, sites = read_lef(arguments.lef)
         placed = read_def(arguments.placed)
         final = read_def(arguments.final)
@@ -428,8 +522,11 @@ def main():
         print(f"check_spares: {arguments.level}, {arguments.final} against {arguments.placed}, mix {arguments.mix}")
         groups, complete = check_groups(report, final, mix, arguments.final)
         check_placement(report, placed, final)
-        check_ties(report, final, mix, masters, groups)
+        taken = check_taken(report, final, mix, patch, arguments.taken) if arguments.taken else set()
+        check_ties(report, final, mix, masters, groups, patch)
         check_reach(report, final, masters, sites, groups, complete)
+        if arguments.taken:
+            report_free_reach(final, masters, sites, mix, groups, complete, taken)
     except (OSError, InputError, KeyError, IndexError, ValueError) as error:
         print(f"check_spares: cannot check: {error}", file=sys.stderr)
         return 2
@@ -449,15 +546,19 @@ def main():
     if report.failed:
         print(f"SPARES CHECK FAIL: {report.failed} of {report.failed + report.passed} items failed")
         return 1
-    rows = ["\t".join(LIST_COLUMNS)]
+    rows = ["\t".join(LIST_COLUMNS + ((TAKEN_COLUMN,) if arguments.taken else ()))]
     units = final["units"]
+    change = Path(arguments.taken).stem if arguments.taken else None
     for name in spares:
         master, (x, y, _) = final["components"][name]
         group = MEMBER.match(name).group(1)
-        rows.append(f"{arguments.level}\t{group}\t{name}\t{master}\t{x / units:.3f}\t{y / units:.3f}")
+        row = f"{arguments.level}\t{group}\t{name}\t{master}\t{x / units:.3f}\t{y / units:.3f}"
+        if arguments.taken:
+            row += f"\t{change if name in taken else '-'}"
+        rows.append(row)
     listing.parent.mkdir(parents=True, exist_ok=True)
     listing.write_text("\n".join(rows) + "\n")
-    print(f"spare list   {listing} ({len(spares)} cells)")
+    print(f"spare list   {listing} ({len(spares)} cells{f', {len(taken)} taken' if arguments.taken else ''})")
     print(f"SPARES CHECK PASS: {report.passed} items")
     return 0
 

@@ -25,11 +25,13 @@ mkdir -p "$out"
 run() {
   local check=$1 level=$2 name=$3
   local folder=$out/$level/$name
+  local taken=()
+  [[ -f $folder/patch.txt ]] && taken=(--taken "$folder/patch.txt")
   case $check in
     spares)
       "${python[@]}" scripts/check_spares.py --level "ifec_$level" --placed "$folder/placed.def" \
         --final "$folder/final.def" --lef "$TECH_LEF" "${cell_lefs[@]}" --mix "flow/$level/spare_mix.txt" \
-        --list "$folder/spares.tsv" ;;
+        --list "$folder/spares.tsv" "${taken[@]}" ;;
     floorplan)
       "${python[@]}" scripts/check_floorplan.py --def "$folder/placed.def" --lef "$TECH_LEF" "${cell_lefs[@]}" \
         --flow flow/lane --only scan ;;
@@ -39,6 +41,11 @@ run() {
     chains)
       "${python[@]}" scripts/scan_chains.py --netlist "$folder/netlist.v" --cells "${cell_models[@]}" \
         --top "spare_case_$level" --plusargs "$folder/chains.f" --report "$folder/chains.txt" ;;
+    taken)
+      "${python[@]}" scripts/taken_netlist.py --patch "$folder/patch.txt" --netlist "$folder/netlist.v" \
+        --out "$folder/taken.v" &&
+        "${python[@]}" scripts/scan_chains.py --netlist "$folder/taken.v" --cells "${cell_models[@]}" \
+          --top "spare_case_$level" --plusargs "$folder/chains.f" --report "$folder/chains.txt" ;;
   esac > "$folder/$check.log" 2>&1
 }
 
@@ -61,7 +68,8 @@ expect() {
     return
   fi
   failures=$(grep -c "^FAIL  " "$log")
-  if [[ $status -eq 1 ]] && grep -qE "$pattern" "$log" && [[ $check == chains || $failures -eq 1 ]]; then
+  if [[ $status -eq 1 ]] && grep -qE "$pattern" "$log" \
+      && [[ $check == chains || $check == taken || $failures -eq 1 ]]; then
     echo "ok    $check fails $level/$name: $(grep -m 1 -E "$pattern" "$log")"
   else
     tail -n 20 "$log"
@@ -78,6 +86,11 @@ expect spares lane out_of_reach "^FAIL  reach: "
 expect spares lane untied_input "^FAIL  ties: "
 expect spares lane driven_output "^FAIL  ties: "
 expect spares lane stray_name "^FAIL  names: "
+expect spares top taken pass
+expect spares top taken_unpatched "^FAIL  ties: "
+expect spares top taken_unlisted "spare_g01_inv_0 A on bus_reg_2_q, not spare_g01_lo"
+expect spares top taken_not_spare "spare_g00_nand2_1 is no spare cell of a group"
+expect spares top taken_miswired "spare_g00_nand2_0 B on bus_reg_1_q, not on bus_reg_2_q as the patch has it"
 
 expect floorplan lane good pass
 expect floorplan lane spare_on_chain "^FAIL  .*spare registers .*spare_g00_reg_0 on a chain"
@@ -97,6 +110,9 @@ expect chains top good pass
 expect chains top spare_on_chain "spare register spare_g00_reg_0 on chain 0"
 expect chains top spare_untied "spare register spare_g01_reg_0 pin CLK not on a tie net"
 expect chains top register_off_chain "^19 places on chains for 20 scan flops"
+expect taken top taken_on_chain pass
+expect taken top taken_other_register "spare register spare_g00_reg_0 on chain 0"
+expect taken top taken_missing "spare_g05_reg_0 is declared 0 times"
 
 if [[ $failed -ne 0 ]]; then
   echo "test_spares: FAIL"

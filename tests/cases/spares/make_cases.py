@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Writes the spare-cell test cases into a build folder: a small lane-like and top-like design with two spare
-groups of each level's mix, and damaged copies of them, as DEF and netlist.
+groups of each level's mix, and damaged copies of them, as DEF and netlist, with the gate-level patch of a
+change where spares are taken.
 
 tests/test_spares.sh runs it before the checks, so the cases follow the mix files; none of its output is committed.
 """
@@ -275,13 +276,50 @@ def take_off_chain(design, flop, following, chain_net):
     design.connect("case_lo", flop, "SI")
 
 
-def write_case(folder, placed, final=None, netlist=True):
+# A change on the top case as a gate-level patch: group 00's register takes the NAND of two bus flops on the
+# bus clock, an inverter of the bus chain takes group 01's high tie, and another is left without its input.
+TOP_PATCH = (
+    ("spare_g00_nand2_0", "A", "bus_reg_0_q"),
+    ("spare_g00_nand2_0", "B", "bus_reg_1_q"),
+    ("spare_g00_nand2_0", "Y", "case_select_n"),
+    ("spare_g00_reg_0", "CLK", "hclk"),
+    ("spare_g00_reg_0", "D", "case_select_n"),
+    ("spare_g00_reg_0", "SE", "se"),
+    ("spare_g00_reg_0", "QN", "case_flag_n"),
+    ("bus_reg_3_inv", "A", "spare_g01_hi"),
+    ("bus_reg_8_inv", "A", "-"),
+)
+
+# the top's spare register on the core chain, as insert_spare wires it
+CHAIN_PATCH = (
+    ("spare_g00_reg_0", "CLK", "core_clk"),
+    ("spare_g00_reg_0", "SE", "se"),
+    ("spare_g00_reg_0", "SI", "core_reg_3_q"),
+    ("spare_g00_reg_0", "QN", "case_spare_q"),
+)
+
+
+def apply_patch(design, patch):
+    for instance, pin, net in patch:
+        design.disconnect(instance, pin)
+        if net != "-":
+            design.connect(net, instance, pin)
+
+
+def write_patch(path, patch):
+    lines = [f"# {NOTE}"] + [f"{instance}  {pin}  {net}" for instance, pin, net in patch]
+    path.write_text("\n".join(lines) + "\n")
+
+
+def write_case(folder, placed, final=None, netlist=True, patch=None):
     folder.mkdir(parents=True, exist_ok=True)
     placed.write_def(folder / "placed.def")
     if final is not None:
         final.write_def(folder / "final.def")
     if netlist:
         placed.write_verilog(folder / "netlist.v")
+    if patch is not None:
+        write_patch(folder / "patch.txt", patch)
 
 
 def main():
@@ -349,6 +387,28 @@ def main():
     damaged = copy.deepcopy(top)
     take_off_chain(damaged, "bus_reg_5", "bus_reg_6", "bus_reg_4_q")
     write_case(out / "top" / "register_off_chain", damaged)
+
+    # spares taken by a change, checked against its patch
+    final = with_fillers(top)
+    apply_patch(final, TOP_PATCH)
+    write_case(out / "top" / "taken", top, final, netlist=False, patch=TOP_PATCH)
+    write_case(out / "top" / "taken_unpatched", top, final, netlist=False)
+    damaged = copy.deepcopy(final)
+    apply_patch(damaged, [("spare_g01_inv_0", "A", "bus_reg_2_q")])
+    write_case(out / "top" / "taken_unlisted", top, damaged, netlist=False, patch=TOP_PATCH)
+    write_case(out / "top" / "taken_not_spare", top, final, netlist=False,
+               patch=TOP_PATCH + (("spare_g00_nand2_1", "A", "bus_reg_2_q"),))
+    miswired = tuple((instance, pin, "bus_reg_2_q" if net == "bus_reg_1_q" else net)
+                     for instance, pin, net in TOP_PATCH)
+    write_case(out / "top" / "taken_miswired", top, final, netlist=False, patch=miswired)
+
+    # a spare register on a chain, renamed as taken for the chain trace
+    damaged = copy.deepcopy(top)
+    insert_spare(damaged, "spare_g00_reg_0", "core_reg_4", "core_reg_3_q", "core_clk", "se")
+    write_case(out / "top" / "taken_on_chain", damaged, patch=CHAIN_PATCH)
+    write_case(out / "top" / "taken_other_register", damaged,
+               patch=tuple(("spare_g01_reg_0", pin, net) for _, pin, net in CHAIN_PATCH))
+    write_case(out / "top" / "taken_missing", damaged, patch=CHAIN_PATCH + (("spare_g05_reg_0", "CLK", "hclk"),))
 
     count = sum(1 for _ in out.glob("*/*/placed.def"))
     print(f"make_cases: {count} cases in {out}, lane {len(lane.components)} and top {len(top.components)} components")
