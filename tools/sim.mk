@@ -75,11 +75,12 @@ top-scan-sim: $(SCAN_CELLS)
 # the netlist shows.
 XSIM_LANE_FILES ?= rtl/lane.f
 XSIM_TOP_FILES ?= rtl/lane.f rtl/top.f
+XSIM_TB ?= tb/reset_x_tb.sv
 
 define reset_x
 	@mkdir -p $(SCANSIM)/xsim
 	@echo "reset x: $(SCANSIM)/xsim/$(1).log"
-	@$(SIM) $(2) $(SIM_MACROS) $(3) tb/reset_x_tb.sv --top reset_x_tb \
+	@$(SIM) $(2) $(SIM_MACROS) $(3) $(XSIM_TB) --top reset_x_tb \
 	  > $(SCANSIM)/xsim/$(1).log 2>&1 \
 	  || { grep -E "^(reset x|FATAL)" $(SCANSIM)/xsim/$(1).log | head -n 12; grep -m 3 -i error $(SCANSIM)/xsim/$(1).log; exit 1; }
 	@grep "reset x:" $(SCANSIM)/xsim/$(1).log
