@@ -52,6 +52,9 @@ help:
 	@echo "make mutant-proofs    prove that the surviving mutants which no port sequence shows change no output"
 	@echo "make lane-readings    hold the router's final reading of the lane to the sign-off's worst endpoints"
 	@echo "make lane-power-split top-power-split   power of each level by class from the sign-off's instance power table"
+	@echo "make eco1-layout eco1-gds   revision 2 of the top, a metal-only change on revision 1 (eco/)"
+	@echo "make eco1-checks      scan, reset, equivalence, flat timing, spares, leaf arrivals, wells and masks of it"
+	@echo "make handoff-eco1     hand-off views of revision 2"
 	@echo "make ci               model tests, bench checks, the flow through routing at both levels, proofs,"
 	@echo "                      simulations and flat timing on its netlists"
 	@echo "Variables: BUILD=$(BUILD) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)"
@@ -78,10 +81,10 @@ top-slack:
 # goes through detailed routing at both levels, then the proofs, simulations and flat timing on its last
 # netlists. Three threads for each level's checks and THREADS for the flow keep the machine's cores busy
 # without oversubscribing them.
-.PHONY: ci ci-model ci-function ci-function-lane ci-function-top ci-layout ci-netlists
+.PHONY: ci ci-model ci-function ci-function-lane ci-function-top ci-function-eco1 ci-layout ci-netlists ci-eco1
 ci:
 	$(MAKE) ci-model
-	$(MAKE) -j4 ci-function-lane ci-function-top ci-layout mutant-proofs
+	$(MAKE) -j5 ci-function-lane ci-function-top ci-function-eco1 ci-layout mutant-proofs
 
 ci-model: stamps-test spares-cases
 	$(PYTHON) -m pytest model -q
@@ -93,6 +96,9 @@ ci-function-lane:
 
 ci-function-top:
 	$(SIGNOFF) run signoff/ifec_top.toml --only lock,design,bench,coverage,mutants -j 3 --out $(BUILD)/signoff/ci_top_function
+
+ci-function-eco1: eco1-sources
+	$(SIGNOFF) run signoff/ifec_top_eco1.toml --only lock,design,bench -j 3 --out $(BUILD)/signoff/ci_eco1_function
 
 ci-layout:
 	$(MAKE) -j1 lane-final lane-gds lane-check lane-spares lane-slack lane-early lane-abstract
@@ -106,6 +112,12 @@ ci-netlists:
 	$(MAKE) -j1 lane-xsim top-xsim lane-xsim-netlist top-xsim-netlist \
 	  LANE_SCAN_DB=$(BUILD)/ifec_lane/6_final.odb TOP_SCAN_DB=$(BUILD)/ifec_top/6_final.odb
 	$(MAKE) -j1 flat-timing
+	$(MAKE) ci-eco1
+
+# revision 2's layout on the routed top, and its netlist proved against the patched RTL
+ci-eco1:
+	$(MAKE) -j1 eco1-layout
+	$(MAKE) -j1 eco1-equiv
 
 # pictures of both routed levels, for the run records
 .PHONY: picture
@@ -123,12 +135,14 @@ include flow/handoff.mk
 # revision 2 of the top, a metal-only change on revision 1
 include flow/eco.mk
 
-# sign-off: every level rebuilt to GDS and its views, the whole command on the lane and then on the top,
-# and the project's own scripts
+# sign-off: every level rebuilt to GDS and its views, revision 2 of the top made on revision 1, the whole
+# command on the lane, on revision 1's top and on revision 2's, and the project's own scripts
 .PHONY: signoff
 SIGNOFF_FLAGS ?= --record
 
 signoff: ci-layout
+	$(MAKE) eco1-synth eco1-gds
 	$(SIGNOFF) run signoff/ifec_lane.toml -j 4 $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/ifec_top.toml -j 4 $(SIGNOFF_FLAGS)
-	$(MAKE) targets wells
+	$(SIGNOFF) run signoff/ifec_top_eco1.toml -j 4 $(SIGNOFF_FLAGS)
+	$(MAKE) targets wells eco1-checks

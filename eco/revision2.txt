@@ -17,7 +17,7 @@ spare_g12_nand2_0   Y    eco_address_high_n
 
 # the flag takes the response's error bit when selected
 spare_g11_xor2_0    A    _03524_
-spare_g11_xor2_0    B    eco_flag_n
+spare_g11_xor2_0    B    eco_flag_far_n
 spare_g11_xor2_0    Y    eco_keep
 spare_g12_nor2_0    A    eco_address_high_n
 spare_g12_nor2_0    B    eco_keep
@@ -32,14 +32,19 @@ spare_g12_xor2_0    B    eco_change
 spare_g12_xor2_0    Y    eco_flag_next_n
 spare_g13_nor2_0    A    _04115_
 spare_g13_nor2_0    B    eco_flag_next_n
-spare_g13_nor2_0    Y    eco_flag_d
+spare_g13_nor2_0    Y    eco_flag_next
+spare_g13_buf_0     A    eco_flag_next
+spare_g13_buf_0     Y    eco_flag_d
 
-# flag register on the response registers' leaf, in the hclk chain after response_rdata[3]
+# flag register on the response registers' leaf, in the hclk chain after response_rdata[3]; a spare buffer
+# carries its output to the groups either side, since the register alone gave them a slow edge
 spare_g12_reg_0     CLK  clknet_leaf_11_hclk
 spare_g12_reg_0     D    eco_flag_d
 spare_g12_reg_0     SE   net3445
 spare_g12_reg_0     SI   _00069_
 spare_g12_reg_0     QN   eco_flag_n
+spare_g12_buf_0     A    eco_flag_n
+spare_g12_buf_0     Y    eco_flag_far_n
 u_register_bank.response_rdata[13]$_DFF_P_   SI   eco_flag_n
 
 # STATUS bit 3
@@ -47,8 +52,10 @@ spare_g13_nand2_0   A    _03564_
 spare_g13_nand2_0   B    _03526_
 spare_g13_nand2_0   Y    eco_status_read_n
 spare_g14_nor2_0    A    eco_status_read_n
-spare_g14_nor2_0    B    eco_flag_n
-spare_g14_nor2_0    Y    eco_status_flag
+spare_g14_nor2_0    B    eco_flag_far_n
+spare_g14_nor2_0    Y    eco_status_term
+spare_g14_buf_0     A    eco_status_term
+spare_g14_buf_0     Y    eco_status_flag
 spare_g13_xor2_0    A    _03618_
 spare_g13_xor2_0    B    eco_status_flag
 spare_g13_xor2_0    Y    eco_rdata3_d

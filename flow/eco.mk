@@ -96,3 +96,29 @@ $(ECO_TOP)/stamps/gds.sha: | $(LANE_GDS)
 $(ECO_TOP)/6_final.gds: $(ECO_TOP)/6_final.odb $(ECO_TOP)/stamps/gds.sha
 	@echo "6_final.gds: $(ECO_LOGS)/6_final_gds.log"
 	@$(ECO_GDS_COMMAND) > $(ECO_LOGS)/6_final_gds.log 2>&1 || { tail -n 30 $(ECO_LOGS)/6_final_gds.log; exit 1; }
+
+# hand-off views of revision 2: its top's GDS (with the lanes), netlist and SPEF, the lane's views and the SDC as
+# for revision 1, and the spare list with the taken cells; the top's LEF stays revision 1's, and an abstract
+# written from revision 2 must equal it
+ECO_HANDOFF = $(BUILD)/handoff_eco1
+ECO_ABSTRACT = $(ECO_TOP)/abstract/ifec_top.lef
+ECO_ABSTRACT_COMMAND = $(TOP_ENV) TOP_DIR=$(ECO_TOP) TOP_INPUT=$(ECO_TOP)/6_final.odb TOP_STEP=abstract_lef \
+  $(PNR) $(TOP_SCRIPTS)/abstract.tcl
+
+ECO_HANDOFF_VIEWS = $(filter ifec_lane:% ifec_top:lef:% ifec_top:sdc:%,$(HANDOFF_VIEWS)) \
+  ifec_top:gds:-:$(ECO_TOP)/6_final.gds \
+  ifec_top:netlist:-:$(ECO_TOP)/6_final.v \
+  $(foreach corner,slow fast,ifec_top:spef:$(corner):$(ECO_TOP)/6_final.$(corner).spef) \
+  ifec_top:spares:-:$(ECO1_SPARE_LIST)
+
+.PHONY: handoff-eco1
+handoff-eco1: eco1-gds lane-gds lane-abstract top-abstract lane-spares eco1-spares
+	@mkdir -p $(ECO_TOP)/abstract $(ECO_LOGS)
+	@$(ECO_ABSTRACT_COMMAND) > $(ECO_LOGS)/abstract_lef.log 2>&1 || { tail -n 20 $(ECO_LOGS)/abstract_lef.log; exit 1; }
+	@cmp $(ECO_ABSTRACT) $(TOP_LEF) || { echo "handoff-eco1: revision 2's abstract differs from revision 1's"; exit 1; }
+	@echo "handoff-eco1: revision 2's abstract equals revision 1's"
+	$(MAKE) views-check views-cases VIEWS_TOP_DEF=$(ECO_TOP)/6_final.def VIEWS_TOP_GDS=$(ECO_TOP)/6_final.gds \
+	  VIEWS_CASES=$(BUILD)/views_cases/handoff_eco1
+	rm -rf $(ECO_HANDOFF)
+	$(PYTHON) scripts/gather_views.py --out $(ECO_HANDOFF) --run "$(HANDOFF_RUN)" $(addprefix --view ,$(ECO_HANDOFF_VIEWS))
+	@cat $(ECO_HANDOFF)/manifest.txt

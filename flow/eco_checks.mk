@@ -19,7 +19,7 @@ eco1_inputs = @for input in $(1); do test -f $$input || { echo "$@: $$input is m
   eco1-leaf-arrivals eco1-wells
 
 eco1-checks: eco1-scan-sim eco1-xsim eco1-xsim-netlist eco1-equiv eco1-flat-timing eco1-spares eco1-leaf-arrivals \
-  eco1-wells
+  eco1-wells eco1-masks
 
 # scan shift through every chain
 # The spares that the patch takes are renamed taken_ in the simulated netlist, since the chain trace holds
@@ -122,3 +122,14 @@ eco1-leaf-arrivals:
 eco1-wells: wells-cases
 	$(call eco1_inputs,$(ECO1_GDS))
 	$(PYTHON) scripts/check_wells.py --gds $(ECO1_GDS) --lef $(CELL_LEFS)
+
+# masks that revision 2 changes: an exclusive-or of each GDS layer against revision 1, which fails if a layer
+# that the [frozen] table holds has changed
+ECO1_MASKS ?= $(ECO_TOP)/reports/masks.tsv
+ECO1_HELD_LAYERS = V5 M6 V6 M7 V7 M8 V8 M9
+
+.PHONY: eco1-masks
+eco1-masks:
+	$(call eco1_inputs,$(TOP)/6_final.gds $(ECO1_GDS))
+	$(PYTHON) scripts/mask_changes.py --before $(TOP)/6_final.gds --after $(ECO1_GDS) --tech $(KLAYOUT_TECH) \
+	  --held $(ECO1_HELD_LAYERS) --out $(ECO1_MASKS)

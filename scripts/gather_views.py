@@ -15,10 +15,12 @@ STORED_NAMES = {"gds": ("gds", "."), "lef": ("lef", "."), "lib": ("lib", "_"), "
                 "spef": ("spef", "."), "sdc": ("sdc", ".")}
 REGISTER_FILE = "fakeregfile_128x64"
 SPARE_COLUMNS = ("level", "group", "instance", "cell", "x_um", "y_um")
+TAKEN_COLUMN = "taken_by"
 SPARE_FILE = "spare_cells.tsv"
 SPARE_NOTE = ("spare cells of both levels as scripts/check_spares.py listed them once they passed: level, group, "
-              "instance, cell and placement point in um in the level's own frame; the lane's rows stand for each "
-              "of its four instances")
+              "instance, cell and placement point in um in the level's own frame, and, where a revision took "
+              "spares, the revision that took each (- for a free one); the lane's rows stand for each of its four "
+              "instances")
 SDC_NOTE = ("SIGNOFF_MODE set to {corner} in its first line; it sources /opt/signoff/sdc.tcl, whose at_mean_arrival "
             "takes as reference the register nearest the mean clock arrival of the layout that it is read with")
 NOTES = {
@@ -99,22 +101,28 @@ def store(out, level, kind, corner, source):
 
 
 def join_spares(out, lists):
-    """One spare list from each level's, whose header and level column are held to what the check writes."""
+    """One spare list from each level's, whose header and level column are held to what the check writes. A list
+    of a revision that took spares has a taken_by column, which the joined list then gives every level."""
     levels = [level for level, _ in lists]
     if len(set(levels)) != len(levels):
         raise GatherError(f"spare lists: a level is named twice in {', '.join(levels)}")
-    lines = ["\t".join(SPARE_COLUMNS)]
+    tables = []
     for level, source in lists:
         if not source.is_file():
             raise GatherError(f"{source}: no such file")
         rows = source.read_text().splitlines()
-        if not rows or rows[0].split("\t") != list(SPARE_COLUMNS):
-            raise GatherError(f"{source}: no spare list header ({' '.join(SPARE_COLUMNS)})")
+        header = rows[0].split("\t") if rows else []
+        if header not in (list(SPARE_COLUMNS), list(SPARE_COLUMNS) + [TAKEN_COLUMN]):
+            raise GatherError(f"{source}: no spare list header ({' '.join(SPARE_COLUMNS)} [{TAKEN_COLUMN}])")
         for row in rows[1:]:
             fields = row.split("\t")
-            if len(fields) != len(SPARE_COLUMNS) or fields[0] != level:
+            if len(fields) != len(header) or fields[0] != level:
                 raise GatherError(f"{source}: '{row}' is no row of a spare of {level}")
-        lines += rows[1:]
+        tables.append((len(header) > len(SPARE_COLUMNS), rows[1:]))
+    taken = any(has_taken for has_taken, _ in tables)
+    lines = ["\t".join(SPARE_COLUMNS + ((TAKEN_COLUMN,) if taken else ()))]
+    for has_taken, rows in tables:
+        lines += [row if has_taken or not taken else row + "\t-" for row in rows]
     target = out / SPARE_FILE
     if target.exists():
         raise GatherError(f"{target} is named twice")
