@@ -189,23 +189,27 @@ Register map
 The slave decodes all 12 address bits. The counter block of lane l starts at
 0x100 + 0x20 x l.
 
-=========================  =============  ======  =====================  ==============================================
+Revision 2 of the top is a metal-only change of revision 1. It differs only
+in the register fields marked revision 2 below, and in the rules that name
+them.
+
+=========================  =============  ======  =====================  ========================================================
 Offset                     Name           Access  Reset                  Description
-=========================  =============  ======  =====================  ==============================================
-0x000                      ID             RO      0x1FEC01nn             block identifier, nn = ``TEST_PATTERNS``
+=========================  =============  ======  =====================  ========================================================
+0x000                      ID             RO      0x1FECvvnn             block identifier, vv = version, nn = ``TEST_PATTERNS``
 0x004                      LANE_MAP       RW      0x000000E4             lane that drives each output port
 0x008                      SCORE_LIMIT    RW      ``SCORE_LIMIT_RESET``  least score above which a word is uncorrectable
 0x00C                      SNAPSHOT       WO      none, reads 0          a write takes a snapshot of all counters
-0x010                      STATUS         RO      see fields             core domain state
+0x010                      STATUS         RO      see fields             core domain state, and in revision 2 a refused SNAPSHOT
 0x100 + 0x20 x l + 0x00    CORR_WORDS_LO  RO      0                      corrected words of lane l, bits 31:0
 0x100 + 0x20 x l + 0x04    CORR_WORDS_HI  RO      0                      corrected words of lane l, bits 47:32
 0x100 + 0x20 x l + 0x08    CORR_BITS_LO   RO      0                      corrected bits of lane l, bits 31:0
 0x100 + 0x20 x l + 0x0C    CORR_BITS_HI   RO      0                      corrected bits of lane l, bits 47:32
 0x100 + 0x20 x l + 0x10    UNCORR_LO      RO      0                      uncorrectable words of lane l, bits 31:0
 0x100 + 0x20 x l + 0x14    UNCORR_HI      RO      0                      uncorrectable words of lane l, bits 47:32
-=========================  =============  ======  =====================  ==============================================
+=========================  =============  ======  =====================  ========================================================
 
-``SCORE_LIMIT_RESET`` is a package constant, 8 at this revision. All other
+``SCORE_LIMIT_RESET`` is a package constant, 8 in both revisions. All other
 addresses (0x014 to 0x0FC, 0x118, 0x11C, 0x138, 0x13C, 0x158, 0x15C, 0x178,
 0x17C and 0x180 to 0xFFC) are unmapped.
 
@@ -216,7 +220,7 @@ Fields
 Register       Bits     Reset   Meaning
 =============  =======  ======  ======================================================================
 ID             7:0      nn      ``TEST_PATTERNS`` of this build (0x20 for 32)
-ID             15:8     0x01    version
+ID             15:8     vv      version, 0x01 in revision 1 and 0x02 in revision 2
 ID             31:16    0x1FEC  block code
 LANE_MAP       2k+1:2k  k       lane (0 to 3) that drives output port k, for k = 0 to 3
 LANE_MAP       31:8     0       reserved
@@ -228,7 +232,11 @@ STATUS         1        1       a configuration word is waiting to be sent, or a
                                 core has not yet finished all four phases
 STATUS         2        none    the core is configured, that is, a configuration word has arrived
                                 since the last core reset (synchronised to hclk)
-STATUS         31:3     0       reserved
+STATUS         3        0       ``snapshot_refused`` (revision 2), read-only. It is set when a write to
+                                the SNAPSHOT word (0x00C to 0x00F, of any size) completes with ERROR,
+                                whatever the cause. It is cleared when such a write completes with
+                                OKAY, and by ``hresetn``. A read leaves it as it is.
+STATUS         31:4     0       reserved (31:3 in revision 1)
 counters _LO   31:0     0       bits 31:0 of the last snapshot of the counter
 counters _HI   15:0     0       bits 47:32 of the last snapshot of the counter
 counters _HI   31:16    0       reserved
@@ -244,8 +252,9 @@ Access rules
 
 Only 32-bit accesses are accepted. A transfer with ``hsize`` other than
 0b010, with ``haddr[1:0]`` not zero, or to an unmapped address gets the
-two-cycle ERROR response and has no effect. A write to a read-only register
-is ignored and gets OKAY. A read of SNAPSHOT returns 0 with OKAY.
+two-cycle ERROR response and has no effect, except that in revision 2 such a
+write to the SNAPSHOT word sets ``snapshot_refused``. A write to a read-only
+register is ignored and gets OKAY. A read of SNAPSHOT returns 0 with OKAY.
 
 A write to LANE_MAP or SCORE_LIMIT sends the configuration word (LANE_MAP and
 SCORE_LIMIT) to the core. A write while a transfer is in progress is kept and
@@ -307,6 +316,13 @@ Core reset during a SNAPSHOT                      OKAY with a copy taken before 
 ``hresetn`` during a SNAPSHOT                     The transfer is abandoned with the master's reset. The holding
                                                   registers are cleared, and no copy from before the reset is loaded
                                                   after it.
+STATUS read right after a SNAPSHOT write          Revision 2. STATUS[3] (``snapshot_refused``) gives the outcome of
+                                                  that write. The flag changes before the write completes on the bus.
+``snapshot_refused`` and ``hresetn``              Revision 2. Cleared. A STATUS read in the first cycle after
+                                                  ``hresetn`` rises returns it as 0.
+``snapshot_refused`` and a core reset alone       Revision 2. Kept as it was, during the reset and after it. A
+                                                  SNAPSHOT write during the reset sets it.
+``snapshot_refused`` and both resets together     Revision 2. Cleared, as by ``hresetn`` alone.
 Several ports mapped to one lane                  Each of those ports carries that lane's beats. A lane mapped to no
                                                   port is dropped at the switch, and its counters still count.
 ================================================  ==================================================================
