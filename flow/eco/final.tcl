@@ -53,3 +53,7 @@ foreach {kind scene} {max slow min fast min slow} {
     report_checks -path_delay $kind -scenes $scene -from $flag -fields {slew capacitance} -digits 1 >> $new_paths
     report_checks -path_delay $kind -scenes $scene -to $ends -fields {slew capacitance} -digits 1 >> $new_paths
 }
+
+# the flag's clock path, which must hold no clock gate
+report_checks -path_delay max -scenes slow -to [get_pins spare_g12_reg_0/D] \
+    -format full_clock_expanded -digits 1 >> $new_paths
