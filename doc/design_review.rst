@@ -205,3 +205,66 @@ they are. Every result below is from the runs of release 1.0 (``runs/``).
        the west end is reserved in the input region's density.
      - flat timing at FF
      - met: soft inputs 27.4 ps of hold slack or more at FF; run flat-04
+
+Revision 2
+==========
+
+The plan for revision 2 of the top, a change of the register slave in the metal layers alone, had one
+review round of the same kind. It worked the flag's set and clear terms through every way a SNAPSHOT
+write completes, a STATUS read right after one, each reset alone and together, and shift. Its five
+findings are R2-1 to R2-5, and the specification's section on revision 2 carries the fixes. The results
+are from the development build of release 1.3 (run ``top-19``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 7 28 17 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - R2-1
+     - Moving the flag's clock pin onto the hclk leaf changes that net's pins, so incremental routing
+       destroys the whole leaf and lays it again on M4 to M7. Every other sink of the leaf then moves in
+       arrival, against 6.1 ps of hold at FF in revision 1.
+     - high
+     - Nets that only gain or lose a load keep their wires. Only the new nets and branches are routed,
+       with every other net held as special wiring, on M2 to M5. M6 and M7 are held by the
+       ``frozen`` table.
+     - the sign-off's ``frozen`` check of revision 2, ``make eco1-masks`` and
+       ``make eco1-leaf-arrivals``
+     - passed: base layers and V5 to M9 unchanged, 41 nets rerouted; other sinks of the leaf within
+       0.8 ps at SS and 0.5 ps at FF
+   * - R2-2
+     - The flag's register is left off every chain with SE and SI tied, against full scan, and its
+       reset, set and clear gates go untested (about 30 stuck-at faults).
+     - medium
+     - The flag joins the hclk chain by metal after ``response_rdata[3]``, so the chain holds 762 flops.
+     - ``make eco1-scan-sim``, shift hold at FF in the sign-off's ``slack`` and flat timing
+     - passed: every chain shifts, chain 1 holds 762 flops; shift hold met at FF
+   * - R2-3
+     - Revision 1 has no address-0 term in ID bit 9, since constant folding removed it, so moving
+       inputs to ties gives 0x1FEC0020.
+     - high
+     - The address-0 decode that bit 8 gives up is joined into bit 9's read path with spare gates.
+     - top testbench with the revision 2 patch (ID read), the sign-off's ``equiv`` and ``rtl``
+     - passed: ID reads 0x1FEC0220; equiv and rtl pass
+   * - R2-4
+     - A flag set from the snapshot's completion and the core's reply reads the reply, a crossing that
+       revision 1's qualified entry does not list for the flag.
+     - medium
+     - The flag is set and cleared one hclk cycle after the bank's registered response, so it reads only
+       hclk registers.
+     - the sign-off's ``crossings`` check of revision 2
+     - passed, with revision 1's crossing entries unchanged
+   * - R2-5
+     - Most of the bank's hclk flops sit behind a clock gate that opens only on a snapshot or in reset,
+       so a flag on that leaf would miss a refusal while the core is in reset.
+     - high
+     - The flag is clocked from the ungated leaf of the bank's response registers, with no clock gate on
+       its clock path.
+     - the path report of the new register (``6_final.revision2.txt``) and the top testbench's refusal
+       in core reset followed by a STATUS read
+     - passed: clock path hclk to ``clkbuf_leaf_11_hclk`` through buffers only

@@ -232,15 +232,17 @@ as the chain holds flops.
 Scan bit               Chain                Clock       Flops                   Source
 =====================  ===================  ==========  ======================  ==================================
 0                      top                  core_clk    1,855                   run top-18
-1                      top                  hclk        761                     run top-18
+1                      top                  hclk        761, 762 in revision 2  runs top-18 and top-19
 2 + 8 x lane + c       chain c of the lane  core_clk    1,881 or 1,882          run lane-20 (15,053 flops in
                                                                                 eighths, 1,881 for c = 0, 2, 5)
 =====================  ===================  ==========  ======================  ==================================
 
 The chain lengths follow from the flop counts and the stitching, not from
 the outline. The spare registers (32 in each lane, 28 at the top) are on no
-chain. The scan shift simulation of release 1.2 passed all 8 lane chains
-and all 34 chains of the block. A full load therefore takes 1,882 shift cycles, 9.41 us at
+chain, but for revision 2's flag register, which is the spare register of
+group 12 and follows ``response_rdata[3]`` in the hclk chain. The scan shift
+simulation passed all 8 lane chains and all 34 chains of the block in both
+revisions. A full load therefore takes 1,882 shift cycles, 9.41 us at
 200 MHz. In shift mode ``scan_en`` and ``test_mode`` are both 1 and both
 clocks run at 200 MHz. ``test_mode`` bypasses the core reset synchroniser,
 and ``core_rst_n`` then acts directly. In functional mode both are 0.
@@ -311,6 +313,16 @@ group's tie net with every output open, and every row site lies within 25 um
 of every cell of some group. The groups and their mix are described in the
 specification (Floorplan, Spare cells). A lane change uses the spares inside
 the lane and is seen at the top only through the lane's views.
+
+Revision 2 of the top (specification, Revision 2) is delivered by
+``make handoff-eco1`` in ``build/handoff_eco1``. Its GDS, netlist and SPEF
+are revision 2's, and every other view is the same file as revision 1's. The
+top's LEF is revision 1's, and the target fails unless an abstract written
+from revision 2's layout equals it byte for byte. Its pins, their order and
+the outline are unchanged, so the pin map holds for both revisions. Its spare
+list has a ``taken_by`` column, which names the revision that took a cell
+(``revision2``) and is ``-`` for a free one; 20 cells of groups 11 to 14 are
+taken.
 
 The kit has one set of extraction rules, so one extraction serves both
 corners at each level. The register files (``fakeregfile_128x64``) have no

@@ -58,6 +58,9 @@ lane-19    final reading of lane-18's layout           routed      +11.0       0
 flat-10    flat, release 1.2 build                     flat        +11.0       0           +5.2          n/a       n/a         n/a
 lane-20    release 1.2, whole sign-off (--release)     sign-off    +11.3       0           +4.9          0         0           12,218
 top-18     release 1.2, whole sign-off (--release)     sign-off    +44.7       0           +6.1          0         0           112,499 (die)
+lane-21    router's reading of the output ports        trace       n/a         n/a         n/a           n/a       n/a         n/a
+top-19     revision 2 on top-18's layout (--record)    sign-off    +44.7       0           +6.1          0         0           112,499 (die)
+flat-11    flat, top-19 with lane-18                   flat        +11.0       0           +5.2          n/a       n/a         n/a
 =========  ==========================================  ==========  ==========  ==========  ============  ========  ==========  =================
 
 Rows lane-01 to top-04 were made on earlier versions of the RTL, before it was committed. Rows
@@ -111,3 +114,11 @@ layout, which fails on two endpoints by the difference of the two extractions
 
 Rows flat-10, lane-20 and top-18 are release 1.2, built from a clean clone of commit a8e6337 beside the
 locked copies and signed off there with ``--release`` (``runs/release-1.2.rst``).
+
+Row lane-21 traces the router's reading of the lane's output ports against the sign-off's on the 1.2
+layout and gives a fix for a later release (``runs/lane-21-output-port-reading.rst``). Rows top-19 and
+flat-11 are revision 2 of the top, a metal-only change made on the development build of 1.2, whose top is
+the release's: the spare mapping, the routing of the new branches, the masks, the sign-off's checks of the
+layout (``--record`` for the checks that carry figures, frozen included), flat timing with the lane and
+the checks of the new paths (``runs/top-19-revision2.rst``).
+
