@@ -32,3 +32,20 @@ ifec_top,setup_slack_ns,0.044706
 ifec_top,synth_cells,9181
 ifec_top,timed_endpoints,19816
 ifec_top,wire_length_um,166800
+ifec_top_eco1,bench_cycles,3524
+ifec_top_eco1,bench_latency_cycles,16
+ifec_top_eco1,bench_latency_duty_cycles,17
+ifec_top_eco1,bench_throughput_gbps,235.988
+ifec_top_eco1,cell_area_um2,1981.52
+ifec_top_eco1,core_area_um2,112475
+ifec_top_eco1,die_area_um2,112499
+ifec_top_eco1,excepted_endpoints,13880
+ifec_top_eco1,exceptions,11
+ifec_top_eco1,hold_slack_ns,0.006058
+ifec_top_eco1,max_delays_ns,5.678
+ifec_top_eco1,period_ns,0.678
+ifec_top_eco1,power_mw,430.167
+ifec_top_eco1,setup_slack_ns,0.044722
+ifec_top_eco1,synth_cells,9165
+ifec_top_eco1,timed_endpoints,19821
+ifec_top_eco1,wire_length_um,167397
