@@ -99,7 +99,8 @@ $(ECO_TOP)/6_final.gds: $(ECO_TOP)/6_final.odb $(ECO_TOP)/stamps/gds.sha
 
 # hand-off views of revision 2: its top's GDS (with the lanes), netlist and SPEF, the lane's views and the SDC as
 # for revision 1, and the spare list with the taken cells; the top's LEF stays revision 1's, and an abstract
-# written from revision 2 must equal it
+# written from revision 2 must hold the same pins and obstructions (in another pin order, since that
+# database is read from DEF)
 ECO_HANDOFF = $(BUILD)/handoff_eco1
 ECO_ABSTRACT = $(ECO_TOP)/abstract/ifec_top.lef
 ECO_ABSTRACT_COMMAND = $(TOP_ENV) TOP_DIR=$(ECO_TOP) TOP_INPUT=$(ECO_TOP)/6_final.odb TOP_STEP=abstract_lef \
@@ -115,8 +116,7 @@ ECO_HANDOFF_VIEWS = $(filter ifec_lane:% ifec_top:lef:% ifec_top:sdc:%,$(HANDOFF
 handoff-eco1: eco1-gds lane-gds lane-abstract top-abstract lane-spares eco1-spares
 	@mkdir -p $(ECO_TOP)/abstract $(ECO_LOGS)
 	@$(ECO_ABSTRACT_COMMAND) > $(ECO_LOGS)/abstract_lef.log 2>&1 || { tail -n 20 $(ECO_LOGS)/abstract_lef.log; exit 1; }
-	@cmp $(ECO_ABSTRACT) $(TOP_LEF) || { echo "handoff-eco1: revision 2's abstract differs from revision 1's"; exit 1; }
-	@echo "handoff-eco1: revision 2's abstract equals revision 1's"
+	$(PYTHON) scripts/same_abstract.py $(TOP_LEF) $(ECO_ABSTRACT)
 	$(MAKE) views-check views-cases VIEWS_TOP_DEF=$(ECO_TOP)/6_final.def VIEWS_TOP_GDS=$(ECO_TOP)/6_final.gds \
 	  VIEWS_CASES=$(BUILD)/views_cases/handoff_eco1
 	rm -rf $(ECO_HANDOFF)
