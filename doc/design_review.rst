@@ -235,7 +235,7 @@ are from the development build of release 1.3 (run ``top-19``).
        ``frozen`` table.
      - the sign-off's ``frozen`` check of revision 2, ``make eco1-masks`` and
        ``make eco1-leaf-arrivals``
-     - passed: base layers and V5 to M9 unchanged, 41 nets rerouted; other sinks of the leaf within
+     - passed: base layers and V5 to M9 unchanged, 44 nets rerouted; other sinks of the leaf within
        0.8 ps at SS and 0.5 ps at FF
    * - R2-2
      - The flag's register is left off every chain with SE and SI tied, against full scan, and its

@@ -61,6 +61,11 @@ top-18     release 1.2, whole sign-off (--release)     sign-off    +44.7       0
 lane-21    router's reading of the output ports        trace       n/a         n/a         n/a           n/a       n/a         n/a
 top-19     revision 2 on top-18's layout (--record)    sign-off    +44.7       0           +6.1          0         0           112,499 (die)
 flat-11    flat, top-19 with lane-18                   flat        +11.0       0           +5.2          n/a       n/a         n/a
+flat-12    flat, release 1.3 build, revision 1         flat        +11.0       0           +5.2          n/a       n/a         n/a
+flat-13    flat, release 1.3 build, revision 2         flat        +11.0       0           +5.2          n/a       n/a         n/a
+lane-22    release 1.3, whole sign-off (--release)     sign-off    +11.3       0           +4.9          0         0           12,218
+top-20     release 1.3, revision 1 (--release)         sign-off    +44.7       0           +6.1          0         0           112,499 (die)
+top-21     release 1.3, revision 2 (--release)         sign-off    +44.7       0           +6.1          0         0           112,499 (die)
 =========  ==========================================  ==========  ==========  ==========  ============  ========  ==========  =================
 
 Rows lane-01 to top-04 were made on earlier versions of the RTL, before it was committed. Rows
@@ -121,4 +126,8 @@ flat-11 are revision 2 of the top, a metal-only change made on the development b
 the release's: the spare mapping, the routing of the new branches, the masks, the sign-off's checks of the
 layout (``--record`` for the checks that carry figures, frozen included), flat timing with the lane and
 the checks of the new paths (``runs/top-19-revision2.rst``).
+
+Rows flat-12, flat-13, lane-22, top-20 and top-21 are release 1.3, built from a clean clone of commit
+195fc86 beside the locked copies and signed off there with ``--release``: the lane, revision 1's top and
+revision 2's top, each SIGNOFF PASS (``runs/release-1.3.rst``).
 

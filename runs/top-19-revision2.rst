@@ -85,7 +85,7 @@ The sign-off's ``frozen`` check against revision 1's final DEF::
             pass placement: 0 changes
             pass clock_tree: 0 changes
             note: clock_tree: frozen.except allows 1 changes
-    figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=41
+    figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=44
 
 Without the ``except`` entry the check names the one change, the flag register's clock now on
 ``clkbuf_leaf_11_hclk.Y``.
