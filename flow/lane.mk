@@ -36,7 +36,9 @@ endef
 lane_command = $(LANE_ENV) LIBS="$(LIBS_SS)" $(4) LANE_INPUT=$(2) LANE_STEP=$(1) $(PNR) $(LANE_SCRIPTS)/$(3)
 
 # its stamp (flow/stamps.mk): step, input, script, more environment, the other sources it reads
-lane_stamp = $(call stamp,$(LANE)/stamps/$(1).sha,$(sort $(LANE_SCRIPTS)/$(3) $(LANE_SCRIPTS)/load.tcl flow/reports.tcl $(LANE_SDC) $(PNR_HOOKS) $(5)),$(call lane_command,$(1),$(2),$(3),$(4)))
+# A speed grade names in LANE_GRADE_SOURCES the further files that its scripts and hooks read.
+LANE_GRADE_SOURCES ?=
+lane_stamp = $(call stamp,$(LANE)/stamps/$(1).sha,$(sort $(LANE_SCRIPTS)/$(3) $(LANE_SCRIPTS)/load.tcl flow/reports.tcl $(LANE_SDC) $(PNR_HOOKS) $(5) $(LANE_GRADE_SOURCES)),$(call lane_command,$(1),$(2),$(3),$(4)))
 
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-recover lane-final lane-gds lane-check lane-early lane-abstract lane-picture lane-clean
 
@@ -56,6 +58,10 @@ LANE_SYNTH_COMMAND = $(SYNTH_RUN) -top ifec_lane -files $(LANE_FILES) -sdc $(LAN
   -rc $(RC_TCL) -slvt_max $(LANE_SLVT_MAX) -effort $(LANE_SYNTH_EFFORT) -late_derate $(LANE_SYNTH_DERATE) \
   -stages $(LANE)/stages
 
+# A speed grade may start from another build's synthesised netlist, named by LANE_SYNTH_FROM, in place of a
+# synthesis of its own.
+LANE_SYNTH_FROM ?=
+ifeq ($(LANE_SYNTH_FROM),)
 $(call stamp,$(LANE)/stamps/1_synth.sha,$(LANE_FILES) $(LANE_SOURCES) $(LANE_SDC) $(SYNTH_SCRIPT),$(LANE_SYNTH_COMMAND))
 $(LANE)/1_synth.v: $(LANE)/stamps/1_synth.sha
 	@mkdir -p $(LANE_LOGS) $(LANE)/reports/synth
@@ -63,9 +69,15 @@ $(LANE)/1_synth.v: $(LANE)/stamps/1_synth.sha
 	@$(LANE_SYNTH_COMMAND) > $(LANE_LOGS)/1_synth.log 2>&1 \
 	  || { tail -n 30 $(LANE_LOGS)/1_synth.log; exit 1; }
 	@cat $(LANE)/reports/synth/threshold.txt
+else
+$(call stamp,$(LANE)/stamps/1_synth.sha,$(LANE_SYNTH_FROM),cp $(LANE_SYNTH_FROM))
+$(LANE)/1_synth.v: $(LANE)/stamps/1_synth.sha
+	@mkdir -p $(LANE)
+	cp $(LANE_SYNTH_FROM) $@
+endif
 
 # Synthesis also writes its inner stages, which guide the equivalence proof of the routed netlist.
-LANE_EQUIV_HINTS = $(LANE)/stages
+LANE_EQUIV_HINTS ?= $(LANE)/stages
 
 # floorplan, scan flops and grid
 $(call lane_stamp,2_1_floorplan,$(LANE)/1_synth.v,floorplan.tcl,,$(LANE_SCRIPTS)/load.tcl $(LANE_SCRIPTS)/stripes.tcl)
@@ -85,9 +97,11 @@ $(call lane_stamp,3_1_stitch,$(LANE)/2_3_pdn.odb,stitch.tcl,,flow/scan_chains.tc
 $(LANE)/3_1_stitch.odb: $(LANE)/2_3_pdn.odb $(LANE)/stamps/3_1_stitch.sha
 	$(call lane_step,3_1_stitch,$<,stitch.tcl)
 
-$(call lane_stamp,3_2_place,$(LANE)/3_1_stitch.odb,place.tcl,,$(LANE_SCRIPTS)/load.tcl $(LANE_SDC) $(PNR_HOOKS) flow/spares.tcl $(LANE_SCRIPTS)/spare_mix.txt)
+# A speed grade may place with a script of its own (LANE_PLACE_SCRIPT).
+LANE_PLACE_SCRIPT ?= place.tcl
+$(call lane_stamp,3_2_place,$(LANE)/3_1_stitch.odb,$(LANE_PLACE_SCRIPT),,$(LANE_SCRIPTS)/load.tcl $(LANE_SDC) $(PNR_HOOKS) flow/spares.tcl $(LANE_SCRIPTS)/spare_mix.txt)
 $(LANE)/3_2_place.odb: $(LANE)/3_1_stitch.odb $(LANE)/stamps/3_2_place.sha
-	$(call lane_step,3_2_place,$<,place.tcl)
+	$(call lane_step,3_2_place,$<,$(LANE_PLACE_SCRIPT))
 
 # clock tree and routing, with hold repaired at FF
 LANE_TREE_ENV = LIBS_FAST="$(LIBS_FF)" LANE_CLOCK_TREE=1
@@ -154,7 +168,7 @@ lane_view_command = $(LANE_ENV) LIBS="$(LIBS_$(1))" LANE_INPUT=$(LANE_VIEW_SOURC
   LANE_TIMING_VIEW=1 LANE_CLOCK_TREE=1 LANE_SPEF=$(LANE_VIEW_SPEF) $(PNR) $(LANE_SCRIPTS)/abstract.tcl
 
 $(foreach corner,SS TT FF,$(call stamp,$(LANE)/stamps/abstract_$(corner).sha,$(sort $(LANE_SDC) $(LANE_SCRIPTS)/abstract.tcl \
-  $(LANE_SCRIPTS)/load.tcl flow/reports.tcl $(PNR_HOOKS)),$(call lane_view_command,$(corner))))
+  $(LANE_SCRIPTS)/load.tcl flow/reports.tcl $(PNR_HOOKS) $(LANE_GRADE_SOURCES)),$(call lane_view_command,$(corner))))
 $(LANE)/abstract/ifec_lane_%.lib: $(LANE_VIEW_SOURCE) $(LANE_VIEW_SPEF) $(LANE)/stamps/abstract_%.sha
 	@mkdir -p $(LANE)/abstract $(LANE_LOGS)
 	@echo "abstract_$*: $(LANE_LOGS)/abstract_$*.log"

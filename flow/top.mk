@@ -35,7 +35,9 @@ endef
 top_command = $(TOP_ENV) $(4) TOP_INPUT=$(2) TOP_STEP=$(1) $(PNR) $(TOP_SCRIPTS)/$(3)
 
 # its stamp (flow/stamps.mk): step, input, script, more environment, the other sources it reads
-top_stamp = $(call stamp,$(TOP)/stamps/$(1).sha,$(sort $(TOP_SCRIPTS)/$(3) $(TOP_SCRIPTS)/load.tcl flow/reports.tcl $(TOP_SDC) $(TOP_HOOKS) $(TOP_VIEWS) $(5)),$(call top_command,$(1),$(2),$(3),$(4)))$(eval \
+# A speed grade names in TOP_GRADE_SOURCES the further files that its scripts read.
+TOP_GRADE_SOURCES ?=
+top_stamp = $(call stamp,$(TOP)/stamps/$(1).sha,$(sort $(TOP_SCRIPTS)/$(3) $(TOP_SCRIPTS)/load.tcl flow/reports.tcl $(TOP_SDC) $(TOP_HOOKS) $(TOP_VIEWS) $(5) $(TOP_GRADE_SOURCES)),$(call top_command,$(1),$(2),$(3),$(4)))$(eval \
   $(TOP)/stamps/$(1).sha: | $(TOP_VIEWS))
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-recover top-final top-gds top-check top-early top-picture top-clean
@@ -73,9 +75,11 @@ $(TOP)/1_synth.v: $(TOP)/sources.f $(TOP)/stamps/1_synth.sha
 	@cat $(TOP)/reports/synth/threshold.txt
 
 # floorplan, scan flops and grid
-$(call top_stamp,2_1_floorplan,$(TOP)/1_synth.v,floorplan.tcl,,$(TOP_SCRIPTS)/load.tcl $(TOP_SDC))
+# A speed grade may lay the floorplan with a script of its own (TOP_FLOORPLAN_SCRIPT).
+TOP_FLOORPLAN_SCRIPT ?= floorplan.tcl
+$(call top_stamp,2_1_floorplan,$(TOP)/1_synth.v,$(TOP_FLOORPLAN_SCRIPT),,$(TOP_SCRIPTS)/load.tcl $(TOP_SDC))
 $(TOP)/2_1_floorplan.odb: $(TOP)/1_synth.v $(TOP)/stamps/2_1_floorplan.sha
-	$(call top_step,2_1_floorplan,$<,floorplan.tcl)
+	$(call top_step,2_1_floorplan,$<,$(TOP_FLOORPLAN_SCRIPT))
 
 $(call top_stamp,2_2_scan,$(TOP)/2_1_floorplan.odb,scan.tcl,,)
 $(TOP)/2_2_scan.odb: $(TOP)/2_1_floorplan.odb $(TOP)/stamps/2_2_scan.sha
