@@ -81,12 +81,12 @@ top-slack:
 # goes through detailed routing at both levels, then the proofs, simulations and flat timing on its last
 # netlists. Three threads for each level's checks and THREADS for the flow keep the machine's cores busy
 # without oversubscribing them.
-.PHONY: ci ci-model ci-function ci-function-lane ci-function-top ci-function-eco1 ci-layout ci-netlists ci-eco1
+.PHONY: ci ci-model ci-function ci-function-lane ci-function-top ci-function-eco1 ci-function-1600 ci-layout ci-netlists ci-eco1
 ci:
 	$(MAKE) ci-model
-	$(MAKE) -j5 ci-function-lane ci-function-top ci-function-eco1 ci-layout mutant-proofs
+	$(MAKE) -j6 ci-function-lane ci-function-top ci-function-eco1 ci-function-1600 ci-layout mutant-proofs
 
-ci-model: stamps-test spares-cases
+ci-model: stamps-test spares-cases grade-files dropin-cases
 	$(PYTHON) -m pytest model -q
 
 ci-function: ci-function-lane ci-function-top
@@ -99,6 +99,11 @@ ci-function-top:
 
 ci-function-eco1: eco1-sources
 	$(SIGNOFF) run signoff/ifec_top_eco1.toml --only lock,design,bench -j 3 --out $(BUILD)/signoff/ci_eco1_function
+
+# speed grade 1600: its benches at 625 ps; the grade's layouts run in make signoff, not here
+ci-function-1600: eco1-sources
+	$(SIGNOFF) run signoff/ifec_lane_1600.toml --only lock,design,bench -j 2 --out $(BUILD)/signoff/ci_lane_1600_function
+	$(SIGNOFF) run signoff/ifec_top_1600.toml --only lock,design,bench -j 2 --out $(BUILD)/signoff/ci_top_1600_function
 
 ci-layout:
 	$(MAKE) -j1 lane-final lane-gds lane-check lane-spares lane-slack lane-early lane-abstract
@@ -134,6 +139,11 @@ include flow/handoff.mk
 
 # revision 2 of the top, a metal-only change on revision 1
 include flow/eco.mk
+
+# speed grade 1600, the core clock at 625 ps beside the release
+include flow/grade1600.mk
+include flow/dropin_cases.mk
+include flow/grade1600_checks.mk
 
 # sign-off: every level rebuilt to GDS and its views, revision 2 of the top made on revision 1, the whole
 # command on the lane, on revision 1's top and on revision 2's, and the project's own scripts

@@ -348,15 +348,31 @@ def check_bench(arguments, report):
         figures, passed, label = bench_figures(path)
         report.check(passed, f"{label}: every bench run passed")
         throughput = figures.get("bench_min_throughput_gbps", figures.get("bench_throughput_gbps"))
-        report.check(throughput is not None and throughput >= THROUGHPUT_MIN,
+        report.check(throughput is not None and throughput >= arguments.throughput_min,
                      f"{label}: throughput {throughput if throughput is not None else 'missing'} Gb/s, "
-                     f"at least {THROUGHPUT_MIN}")
+                     f"at least {arguments.throughput_min}")
         if "bench_latency_cycles" not in figures:
             report.check(False, f"{label}: no latency_cycles figure")
         latencies = {key: value for key, value in figures.items()
                      if re.fullmatch(r"bench_(max_)?latency\w*_cycles", key)}
         for key, value in sorted(latencies.items()):
             report.check(value <= LATENCY_MAX, f"{label}: {key[6:]} {value:.0f} cycles, at most {LATENCY_MAX}")
+
+
+def check_hold(arguments, report):
+    if arguments.hold_max is None:
+        raise InputError("--hold-max not given")
+    for (label, path), limit in zip((("ifec_lane", arguments.lane_def), ("ifec_top", arguments.top_def)),
+                                    arguments.hold_max):
+        dbu, rows, components = read_def(path)
+        count = 0
+        for name, master, place in components:
+            if not name.startswith("hold"):
+                continue
+            if not HOLD_NAME.match(name) or not re.match(r"(BUF|HB)", master):
+                raise InputError(f"{name} ({master}) starts like a hold buffer but is not a buffer named hold<N>")
+            count += 1
+        report.check(count <= limit, f"{label}: {count} hold buffers in {path}, at most {limit}")
 
 
 CHECKS = {
@@ -366,6 +382,11 @@ CHECKS = {
     "slvt": (check_slvt, ("lane_netlist", "top_netlist")),
     "clocks": (check_clocks, ("flat",)),
     "bench": (check_bench, ("bench",)),
+}
+
+# checks that run only when their option is given
+OPTIONAL = {
+    "hold": (check_hold, ("lane_def", "top_def")),
 }
 
 
@@ -382,12 +403,17 @@ def main():
     parser.add_argument("--flat", nargs="+", help="summaries of the flat run")
     parser.add_argument("--prefix", default="flat", help="key prefix of the flat summaries")
     parser.add_argument("--bench", nargs="+", help="sign-off reports (report.json) or folders of bench logs")
-    parser.add_argument("--only", nargs="+", choices=sorted(CHECKS), help="run these checks alone")
+    parser.add_argument("--throughput-min", type=float, default=THROUGHPUT_MIN,
+                        help=f"bench throughput goal in Gb/s, {THROUGHPUT_MIN} unless given")
+    parser.add_argument("--hold-max", nargs=2, type=int, metavar=("LANE", "TOP"),
+                        help="also hold the hold buffers (hold<N>) of each final DEF to these counts")
+    parser.add_argument("--only", nargs="+", choices=sorted({**CHECKS, **OPTIONAL}), help="run these checks alone")
     arguments = parser.parse_args()
 
     report = Report()
-    for name in arguments.only or CHECKS:
-        check, inputs = CHECKS[name]
+    names = arguments.only or list(CHECKS) + (["hold"] if arguments.hold_max is not None else [])
+    for name in names:
+        check, inputs = {**CHECKS, **OPTIONAL}[name]
         try:
             for option in inputs:
                 given = getattr(arguments, option)
