@@ -82,9 +82,12 @@ Symbols
 
 Event counts
     The counts reach the FEC counters at the east end of the spine over the same 160 um (70 ps). The
-    counters add them in the cycle that they arrive: a 48-bit saturating sum takes about 200 ps, then
-    42 ps of setup, 30 ps of skew and 15 ps of derate, 357 ps in all. The budget is 400 ps, and the
-    partition keeps 258 ps for a registered output.
+    counters register each count on arrival and add it in the next cycle (the specification, section FEC
+    counters), so the port path ends at that input register: 70 ps of wire, 42 ps of setup, 30 ps of skew
+    and 4 ps of derate, 146 ps in all. The budget is 400 ps, and the partition keeps 258 ps for a
+    registered output. An earlier version of this derivation put the 48-bit saturating sum (about 200 ps)
+    into the port path and found 357 ps. The sum is a path of the top's own, from the count registers
+    back to themselves, with the whole period.
 
 Scan ports
     ``scan_in`` and ``scan_out`` carry no function in ``func`` and take the budgets of the reset and of
@@ -142,3 +145,57 @@ budgets carry for skew. The budgets therefore stand as derived. Note that the to
 buffer on each soft input takes part of the 5 ps that the soft budget leaves beyond the top's 240 ps;
 the lane's own slack on those paths (above 100 ps at SS) covers it.
 
+Speed grade 1600
+----------------
+
+The grade runs ``core_clk`` at 625 ps with the release's uncertainties, corners, outline and pins. Its
+constraints (``constraints/ifec_lane_1600.sdc`` and ``constraints/ifec_top_1600.sdc``, which
+``scripts/grade_files.py`` writes from the release's) differ from the release's only in the period and
+what derives from it.
+
+The top's share of every port path is wire, repeaters and a gate or two, and none of these shrinks with
+the period. The soft budget is likewise the specification's 240 ps at the top pins plus 5 ps of wire, and
+the grade keeps the 240 ps. Every budget therefore keeps its picoseconds, and the lane's share of each
+port path, the period less the budget and the 20 ps of setup uncertainty, loses the whole 53 ps. For an
+output the lane's share is what it keeps for its registered output (clock-to-output, port buffer and its
+own wire to the pin).
+
+======================================================  ======  =========  =============  =============
+Ports                                                   Kind    Top (ps)   Lane at 678    Lane at 625
+======================================================  ======  =========  =============  =============
+``soft_data[639:0]``, ``soft_valid``, ``soft_start``    input   245        413            360
+``core_rst_n``, ``cfg_score_limit[5:0]``                input   260        398            345
+``scan_in[7:0]``                                        input   260        398            345
+``sym_data[159:0]``, ``sym_valid``                      output  300        358            305
+``stat_words``, ``stat_bits``, ``stat_uncorr``          output  400        258            205
+``scan_out[7:0]``                                       output  300        358            305
+======================================================  ======  =========  =============  =============
+
+Minimum delays stay 0 ps, and hold does not depend on the period, so the hold side of every budget and
+the soft minimum are the release's.
+
+The lane keeps the cells and wire of each port path, so the slack of that path falls by exactly 53 ps.
+On release 1.2's layout, which release 1.3 keeps, the sign-off read ``stat_bits[1]`` at +105.7 ps and
+the worst output port at +104.1 ps (``lane-21``). Against 625 ps the same paths would read +52.7 and
++51.1 ps. The count output spends 159.6 ps from its register's clock pin to the pin there (clock-to-output,
+an inverter and the port buffer), which fits in the 205 ps. These two slacks are the release's readings
+less 53 ps and not a run at 625 ps.
+
+Event counts
+    The count port path ends at the counters' input registers and takes 146 ps at either period, which
+    leaves the top 254 ps of its 400 ps. The 48-bit saturating sum behind those registers is a path of the
+    top's own with the whole period, and the grade's timing of the top decides it. At 678 ps count bit 4
+    to bit 47 was once the top's worst setup path, at +9.0 ps (``flat-01``), so at 625 ps it is one of the
+    top's paths to close.
+
+Scan ports
+    Scan shift is unchanged. The clock has 5.0 ns, the lane's ports carry 1,000 ps as in the release,
+    and the top's scan ports and ``scan_en`` carry a fifth of the shift period, also 1,000 ps. In
+    ``func`` the lane's scan ports keep the budgets of the reset and of the symbols (table above). The
+    top's own scan ports on ``core_clk`` carry a fifth of the core period at the top pins, in both
+    directions (``constraints/ifec_top.sdc``), 135.6 ps at 678 ps and 125 ps at 625 ps. The top's
+    ``hclk`` chain (``scan_in[1]``, ``scan_out[1]``) keeps 400 ps, a fifth of the unchanged 2.0 ns.
+
+Apart from the release's readings named above, every figure of this section is an estimate by the method
+of the derivation or a release reading less 53 ps. No layout of the grade had been timed when it was
+written.
