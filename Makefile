@@ -86,7 +86,7 @@ ci:
 	$(MAKE) ci-model
 	$(MAKE) -j6 ci-function-lane ci-function-top ci-function-eco1 ci-function-1600 ci-layout mutant-proofs
 
-ci-model: stamps-test spares-cases grade-files dropin-cases
+ci-model: stamps-test spares-cases grade-files dropin-cases slvt-cones-cases
 	$(PYTHON) -m pytest model -q
 
 ci-function: ci-function-lane ci-function-top
@@ -144,6 +144,7 @@ include flow/eco.mk
 include flow/grade1600.mk
 include flow/dropin_cases.mk
 include flow/grade1600_checks.mk
+include flow/slvt_cones.mk
 
 # sign-off: every level rebuilt to GDS and its views, revision 2 of the top made on revision 1, the whole
 # command on the lane, on revision 1's top and on revision 2's, and the project's own scripts

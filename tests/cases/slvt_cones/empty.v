@@ -1,0 +1,7 @@
+module cones (a,
+    y);
+ input a;
+ output y;
+
+ assign y = a;
+endmodule
