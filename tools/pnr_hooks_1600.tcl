@@ -111,13 +111,17 @@ proc grade_clock_gate_swap {} {
     foreach inst [get_cells -quiet -filter "ref_name =~ ICGx*_ASAP7_75t_R || ref_name =~ ICGx*_ASAP7_75t_L" *] {
         set slack [get_property [get_pins [get_full_name $inst]/ENA] slack_max]
         if {$slack >= $::lane_setup_margin} continue
-        set twin [regsub {_ASAP7_75t_(R|L)$} [get_property $inst ref_name] _ASAP7_75t_SL]
+        set master [get_property $inst ref_name]
+        set twin [regsub {_ASAP7_75t_(R|L)$} $master _ASAP7_75t_SL]
         replace_cell $inst [lindex [get_lib_cells */$twin] 0]
-        puts [format "grade hooks: %s %s -> %s, enable slack %.1f ps" [get_full_name $inst] \
-            [get_property $inst ref_name] $twin $slack]
+        puts [format "grade hooks: %s %s -> %s, enable slack %.1f ps" [get_full_name $inst] $master $twin $slack]
         incr swapped
     }
     puts "grade hooks: $swapped clock gates swapped to SLVT"
+
+    # The gated branches now arrive earlier, so the tree is evened out again within its own bounds. Left as
+    # swapped, the lane ended with 1,403 hold buffers against 921 (run lane-23).
+    if {$swapped} { repair_clock_tree -no_timing -max_skew 20 -max_slew 45 }
 }
 
 # The layout steps read the SDC before they source this file: read it again, so that its output budgets are
