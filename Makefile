@@ -45,7 +45,10 @@ help:
 	@echo "make lane-hold-classes top-hold-classes   hold buffers of each level by class, with the clock skew of their paths"
 	@echo "make handoff          GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff, with a"
 	@echo "                      manifest, after the views-check and views-cases checks; make pin-map for doc/pin_map.csv"
-	@echo "make signoff          rebuild both levels to GDS, run the sign-off on each and the project's own checks"
+	@echo "make signoff          rebuild both grades to GDS, run the sign-off on each configuration and the project's"
+	@echo "                      own checks; make signoff-1475 and signoff-1600 do one grade"
+	@echo "make lane-1600-STEP top-1600-STEP   a level's STEP for speed grade 1600; make checks-1600 its own checks,"
+	@echo "                      make handoff-1600 its hand-off views"
 	@echo "make stamps-test      show that stages are redone by the content of their inputs, not by dates"
 	@echo "make lane-spares top-spares   hold each level's spare cell groups to their mix, ties and reach, and list them"
 	@echo "make spares-cases     the spare, floorplan and scan chain checks on small damaged cases"
@@ -146,12 +149,17 @@ include flow/dropin_cases.mk
 include flow/grade1600_checks.mk
 include flow/slvt_cones.mk
 
-# sign-off: every level rebuilt to GDS and its views, revision 2 of the top made on revision 1, the whole
-# command on the lane, on revision 1's top and on revision 2's, and the project's own scripts
-.PHONY: signoff
+# sign-off of both grades, each of which may also run alone: every level rebuilt to GDS and its views, the whole
+# command on each configuration, and the project's own scripts. The 1,475 MHz grade is the lane, revision 1's
+# top and revision 2's top made on it; the 1,600 MHz grade is its lane and top (flow/grade1600.mk).
+.PHONY: signoff signoff-1475 signoff-1600
 SIGNOFF_FLAGS ?= --record
 
-signoff: ci-layout
+signoff:
+	$(MAKE) signoff-1475
+	$(MAKE) signoff-1600
+
+signoff-1475: ci-layout
 	$(MAKE) eco1-synth eco1-gds
 	$(SIGNOFF) run signoff/ifec_lane.toml -j 4 $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/ifec_top.toml -j 4 $(SIGNOFF_FLAGS)

@@ -33,3 +33,18 @@ top-1600-%: eco1-sources
 .PHONY: grade-files
 grade-files:
 	$(PYTHON) scripts/grade_files.py --grade 1600 --check
+
+# the grade's layouts, the level checks that the release's ci-layout makes, the sign-off of both levels (the lane
+# first, since the top's level check reads the lane's run) and the grade's own checks
+signoff-1600:
+	$(MAKE) lane-1600-final lane-1600-gds lane-1600-abstract lane-1600-check
+	$(PYTHON) scripts/check_slack.py --level ifec_lane_1600 --stage routed --slack $(LANE_1600)/reports/6_final.slack.txt \
+	  --drc $(LANE_1600)/reports/5_3_recover.drc.txt
+	$(SIGNOFF) run signoff/ifec_lane_1600.toml --early $(LANE_1600)/3_2_place.def
+	$(MAKE) top-1600-final top-1600-gds top-1600-check
+	$(PYTHON) scripts/check_slack.py --level ifec_top_1600 --stage routed --slack $(TOP_1600)/reports/6_final.slack.txt \
+	  --drc $(TOP_1600)/reports/5_3_recover.violations.txt
+	$(SIGNOFF) run signoff/ifec_top_1600.toml --early $(TOP_1600)/3_place.def
+	$(SIGNOFF) run signoff/ifec_lane_1600.toml -j 4 $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/ifec_top_1600.toml -j 4 $(SIGNOFF_FLAGS)
+	$(MAKE) checks-1600
