@@ -34,6 +34,40 @@ proc read_sdc {args} {
         estimate_parasitics -placement
         grade_clock_gate_swap
     }
+    # Slews on the scan_en tree are read in func, where scan_en is a constant, and came out 138 ps at a scan
+    # flop's SE pin where shift reads 309 ps and the sign-off 323 ps in both modes (run lane-24). The global
+    # route stage therefore repairs slew and capacitance in shift too, ahead of its shift hold repair, once
+    # the ports have their buffers.
+    if {$::env(LANE_STEP) eq "5_1_grt" && [info exists ::SIGNOFF_MODE] && $::SIGNOFF_MODE eq "shift"} {
+        grade_port_buffers
+        set_propagated_clock [all_clocks]
+        lane_repair_design
+    }
+}
+
+# 4. A lone buffer behind every input port
+#
+# Setup repair behind the tree rebuilt core_rst_n's cone into the clock gates' enables and hung gates on the port
+# itself, so the sign-off's port_buffers check failed (run lane-24). Holding the port's net from placement on
+# kept the reset from being buffered, and placed timing fell to -78 ps. Once the setup repairs of the global
+# route stage are done, an input port that drives anything but one buffer, inverter or hold cell gets a buffer
+# ahead of all its loads, and its net is then held as it is.
+proc grade_port_buffers {} {
+    foreach port [get_ports -quiet -filter "direction == input" *] {
+        set name [get_full_name $port]
+        if {$name in {core_clk scan_en}} continue
+        set net [get_nets -quiet -of_objects $port]
+        if {$net eq ""} continue
+        set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+        if {[llength $loads] == 1 && [regexp {^(BUF|INV|HB)} [get_property [get_cells -of_objects $loads] ref_name]]} {
+            continue
+        }
+        set label [regsub -all {[][]} $name _]
+        insert_buffer -net $net -buffer_cell [lindex [get_lib_cells */BUFx6f_ASAP7_75t_SL] 0] \
+            -buffer_name port_$label -net_name port_${label}_net
+        set_dont_touch $net
+        puts "grade hooks: $name drove [llength $loads] pins, now a buffer of its own"
+    }
 }
 
 # arrival of the rising clock edge at a register's clock pin: late over the corners (slow) or early (fast)
