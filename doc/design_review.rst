@@ -268,3 +268,64 @@ are from the development build of release 1.3 (run ``top-19``).
      - the path report of the new register (``6_final.revision2.txt``) and the top testbench's refusal
        in core reset followed by a STATUS read
      - passed: clock path hclk to ``clkbuf_leaf_11_hclk`` through buffers only
+
+Speed grade 1600
+================
+
+The plan for the 1,600 MHz grade had one review round, which looked for places where 625 ps breaks a
+budget, a target, a mode or a limit. Its five findings are G-1 to G-5, and the specification's section on
+speed grades carries the fixes. The results are from the development build of the grade (runs
+``lane-23``, ``lane-24`` and ``top-22``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 7 28 17 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - G-1
+     - The lane places at 56.34% on the fixed outline against the band of 56.0 +- 0.5%. A netlist
+       synthesised at 625 ps grows, and SLVT from synthesis anywhere contradicts SLVT only on placed
+       failing cones.
+     - high
+     - The lane starts from the release's synthesised netlist and takes threshold swaps alone at
+       placement, SLVT alone, on paths within 25 ps of missing. Sizing and buffering come behind the tree.
+     - the placement gate (``lane-23``) and ``make targets-1600``
+     - passed: placed -19.7 ps (3.1% of the period), utilisation in the band; no synthesis at 625 ps
+       was needed
+   * - G-2
+     - The pin placer orders the top's bus, clock, reset, scan and test pins at the spine's west end and
+       moved 68 of them in each of releases 1.1 and 1.2, so the grade would not be a drop-in.
+     - high
+     - The grade's top floorplan places every one of those pins from the pin map.
+     - ``make dropin-1600`` (both abstracts pin by pin, and the pin map rows)
+     - passed: 838 lane pins, 3,381 top pins and 3,379 pin map rows equal release 1.3's
+   * - G-3
+     - The locked top testbench expects revision 1's ID and has no snapshot_flag test, and the bench
+       takes its period from the design file, so at 0.678 ns it reports 235.99 Gb/s against 255.9.
+     - high
+     - The top grade's design file names revision 2's patched testbenches, and both design files give
+       0.625 ns.
+     - ``lock``, ``design`` and ``bench`` of both grade configurations, in CI
+     - passed: 256.0 Gb/s at both levels, latency 15 (lane) and 16 cycles (top)
+   * - G-4
+     - Useful skew and SLVT on the evaluator array cost hold buffers, and the lane had 114 left under its
+       limit of 1,400.
+     - medium
+     - No useful skew. SLVT only on the placed failing cones; the hold-buffer count after the tree is
+       read at the placement gate.
+     - the tree stage's hold count (``lane-23``) and ``make targets-1600``
+     - passed: 1,006 after the tree; 921 in the routed lane. A clock-gate swap without evening the tree
+       out again left 1,403 (run 2 of ``lane-23``)
+   * - G-5
+     - One factor on the router's extraction leaves long nets light, and the optimistic tail reaches 10
+       to 12 ps against the 10 ps margin.
+     - medium
+     - The router's SPEF is scaled by net size as measured, and the margin is set from the readings
+       check on the grade's own layout.
+     - ``make readings-1600``
+     - passed: gap -3.2 to +6.0 ps on the grade's layout; margin 10 ps kept

@@ -324,6 +324,19 @@ list has a ``taken_by`` column, which names the revision that took a cell
 (``revision2``) and is ``-`` for a free one; 20 cells of groups 11 to 14 are
 taken.
 
+The 1,600 MHz grade (specification, Speed grades) is delivered by
+``make handoff-1600`` in ``build/handoff_1600``, with the same files and
+manifest as ``make handoff``. One pin map and one bump map serve both
+grades. The grade's lane LEF has the release's pins and outline, and its top
+abstract the release's pins. ``make dropin-1600`` compares both abstracts
+with the release's pin by pin, obstructions aside, and the top's pins with
+``doc/pin_map.csv``, and the hand-off stops if they differ. Every other
+view differs between the grades: the GDS, netlists and SPEF of both levels,
+the lane's Liberty views and the lane's obstructions, and the SDC of both
+levels, whose ``core_clk`` period is 625 ps. The grade's top carries
+revision 2's function (ID 0x1FEC0220, STATUS bit 3) and its hclk scan chain
+holds 762 flops. The chip takes either grade's views without another change.
+
 The kit has one set of extraction rules, so one extraction serves both
 corners at each level. The register files (``fakeregfile_128x64``) have no
 layout in the kit and are streamed empty in both GDS files, as the stock flow

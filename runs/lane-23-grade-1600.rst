@@ -86,6 +86,21 @@ release's reading (no corrections) gave -4.8 ps, from -10.7 to +5.1 ps (``lane-1
 correction alone took ``stat_bits[1]`` from +66.6 to +106.4 ps on the router's reading of release 1.3's lane,
 against the sign-off's +105.7 ps (``lane-21``).
 
+Endpoints of release 1.3's lane, setup slack at SS in ps, as the sign-off and the router read them:
+
+=====================================================  ========  ===============  ===============
+Endpoint                                               Sign-off  Router, release  Router, grade's
+                                                                 reading          corrections
+=====================================================  ========  ===============  ===============
+``g_slot[0].g_evaluator[21]...error_rel[1]``           +22.2     +11.9            +19.8
+``g_slot[0].g_evaluator[23]...error_rel[2]``           +27.7     +17.0            +28.8
+``g_slot[1].u_candidate_select.g_depth[2].node[2]``    +11.3     +13.3            +18.9
+``g_slot[0].u_array_gate.u_icg/ENA``                   +23.5     +27.8            +31.9
+=====================================================  ========  ===============  ===============
+
+The largest optimistic gaps after the corrections are the array gates' enables (+8.4 ps), which the router
+already read 4 to 5 ps better than the sign-off. That part of the gap was not traced.
+
 The grade's setup margin is the largest optimistic gap over both layouts (8.4 ps, release 1.3's lane read
 with the grade's corrections) plus 1.6 ps for what a new layout moves: 10 ps, as in the release. The
 grade's own layout reads 6.0 ps at most, so the margin was not changed and the layout was not made again.
