@@ -65,6 +65,10 @@ TOP_SYNTH_COMMAND = $(SYNTH_RUN) -top ifec_top -files $(TOP)/sources.f -blackbox
   -sdc $(TOP_SDC) -netlist $(TOP)/1_synth.v -reports $(TOP)/reports/synth -libs "$(LIBS_SS)" -macro_libs $(LANE_LIB_SS) \
   -lefs "$(TECH_LEF) $(CELL_LEFS) $(LANE_LEF)" -rc $(RC_TCL) -slvt_max $(TOP_SLVT_MAX)
 
+# A speed grade may start from another build's synthesised netlist, named by TOP_SYNTH_FROM, in place of a
+# synthesis of its own.
+TOP_SYNTH_FROM ?=
+ifeq ($(TOP_SYNTH_FROM),)
 $(call stamp,$(TOP)/stamps/1_synth.sha,$(TOP_SOURCES) $(TOP_SDC) $(SYNTH_SCRIPT) $(LANE_LIB_SS) $(LANE_LEF),$(TOP_SYNTH_COMMAND))
 $(TOP)/stamps/1_synth.sha: | $(LANE_LIB_SS) $(LANE_LEF)
 $(TOP)/1_synth.v: $(TOP)/sources.f $(TOP)/stamps/1_synth.sha
@@ -73,6 +77,12 @@ $(TOP)/1_synth.v: $(TOP)/sources.f $(TOP)/stamps/1_synth.sha
 	@$(TOP_SYNTH_COMMAND) > $(TOP_LOGS)/1_synth.log 2>&1 \
 	  || { tail -n 30 $(TOP_LOGS)/1_synth.log; exit 1; }
 	@cat $(TOP)/reports/synth/threshold.txt
+else
+$(call stamp,$(TOP)/stamps/1_synth.sha,$(TOP_SYNTH_FROM),cp $(TOP_SYNTH_FROM))
+$(TOP)/1_synth.v: $(TOP)/stamps/1_synth.sha
+	@mkdir -p $(TOP)
+	cp $(TOP_SYNTH_FROM) $@
+endif
 
 # floorplan, scan flops and grid
 # A speed grade may lay the floorplan with a script of its own (TOP_FLOORPLAN_SCRIPT).
