@@ -15,6 +15,22 @@ ifec_lane,setup_slack_ns,0.011278
 ifec_lane,synth_cells,69223
 ifec_lane,timed_endpoints,75613
 ifec_lane,wire_length_um,717012
+ifec_lane_1600,bench_latency_cycles,15
+ifec_lane_1600,bench_latency_duty_cycles,15
+ifec_lane_1600,bench_latency_idle_run_cycles,18
+ifec_lane_1600,bench_throughput_gbps,256
+ifec_lane_1600,cell_area_um2,12316.2
+ifec_lane_1600,core_area_um2,22920.7
+ifec_lane_1600,die_area_um2,23085
+ifec_lane_1600,excepted_endpoints,0
+ifec_lane_1600,exceptions,1
+ifec_lane_1600,hold_slack_ns,0.00543
+ifec_lane_1600,period_ns,0.625
+ifec_lane_1600,power_mw,115.951
+ifec_lane_1600,setup_slack_ns,0.012031
+ifec_lane_1600,synth_cells,69223
+ifec_lane_1600,timed_endpoints,75613
+ifec_lane_1600,wire_length_um,740384
 ifec_top,bench_cycles,3524
 ifec_top,bench_latency_cycles,16
 ifec_top,bench_latency_duty_cycles,17
