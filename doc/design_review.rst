@@ -328,4 +328,4 @@ speed grades carries the fixes. The results are from the development build of th
      - The router's SPEF is scaled by net size as measured, and the margin is set from the readings
        check on the grade's own layout.
      - ``make readings-1600``
-     - passed: gap -3.2 to +6.0 ps on the grade's layout; margin 10 ps kept
+     - passed: gap -3.6 to +8.1 ps on the grade's final layout; margin 10 ps kept

@@ -31,8 +31,8 @@ inputs_1600 = @for input in $(1); do test -f $$input || { echo "$@: $$input is m
   power-1600 dropin-1600 handoff-1600
 
 checks-1600:
-	$(MAKE) -j1 equiv-1600 scan-sim-1600 xsim-1600 flat-1600 spares-1600 wells-1600 dropin-1600 targets-1600 \
-	  readings-1600 power-1600 slvt-cones-1600
+	$(MAKE) -j1 equiv-1600 scan-sim-1600 xsim-1600 flat-1600 spares-1600 wells-1600 dropin-1600 readings-1600 \
+	  power-1600 slvt-cones-1600 targets-1600
 
 # flat timing of the grade's top with its own lanes, under keys of its own in signoff/pending
 FLAT_1600 ?= $(BUILD)/flat_1600

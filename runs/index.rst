@@ -66,6 +66,10 @@ flat-13    flat, release 1.3 build, revision 2         flat        +11.0       0
 lane-22    release 1.3, whole sign-off (--release)     sign-off    +11.3       0           +4.9          0         0           12,218
 top-20     release 1.3, revision 1 (--release)         sign-off    +44.7       0           +6.1          0         0           112,499 (die)
 top-21     release 1.3, revision 2 (--release)         sign-off    +44.7       0           +6.1          0         0           112,499 (die)
+lane-23    grade 1600, placement with SLVT swaps       placed      -19.7       -246.8      +13.9         n/a       n/a         12,929
+lane-24    grade 1600 lane, whole run (--record)       sign-off    +12.0       0           +5.4          0         0           12,316
+top-22     grade 1600 top, all but DRC (--record)      sign-off    @TW@        0           @TH@          0         n/a         112,499 (die)
+flat-14    flat, grade 1600 lane-24 and top-22         flat        +8.9        0           +5.6          n/a       n/a         n/a
 =========  ==========================================  ==========  ==========  ==========  ============  ========  ==========  =================
 
 Rows lane-01 to top-04 were made on earlier versions of the RTL, before it was committed. Rows
@@ -131,3 +135,8 @@ Rows flat-12, flat-13, lane-22, top-20 and top-21 are release 1.3, built from a 
 195fc86 beside the locked copies and signed off there with ``--release``: the lane, revision 1's top and
 revision 2's top, each SIGNOFF PASS (``runs/release-1.3.rst``).
 
+Rows lane-23, lane-24, top-22 and flat-14 are the 1,600 MHz speed grade on the development build: the lane's
+placement gate and routed closure with its reading corrections (``runs/lane-23-grade-1600.rst``), the
+lane's whole sign-off after two fixes that its first run called for (``runs/lane-24-grade-1600-signoff.rst``),
+the top's three layouts and its sign-off checks but DRC, both with ``--record``
+(``runs/top-22-grade-1600.rst``), and flat timing of the grade's top with its lanes (``make flat-1600``).

@@ -77,9 +77,10 @@ The router's readings
 ---------------------
 
 ``make readings-1600`` holds the router's final reading, with the grade's two corrections, against the
-sign-off's 200 worst endpoints. On run 2's layout it passed::
+sign-off's 200 worst endpoints. It passed on run 2's layout and on the grade's final layout (``lane-24``)::
 
     readings: 200 endpoints, gap flow minus sign-off mean +1.5 ps, from -3.2 to +6.0 ps; worst setup flow 13.1 ps, sign-off 13.8 ps
+    readings: 200 endpoints, gap flow minus sign-off mean +1.5 ps, from -3.6 to +8.1 ps; worst setup flow 16.5 ps, sign-off 12.0 ps
 
 The same corrections applied to release 1.3's lane gave a mean of +1.1 ps, from -2.9 to +8.4 ps, where the
 release's reading (no corrections) gave -4.8 ps, from -10.7 to +5.1 ps (``lane-19``). The output-port
@@ -101,9 +102,10 @@ Endpoint                                               Sign-off  Router, release
 The largest optimistic gaps after the corrections are the array gates' enables (+8.4 ps), which the router
 already read 4 to 5 ps better than the sign-off. That part of the gap was not traced.
 
-The grade's setup margin is the largest optimistic gap over both layouts (8.4 ps, release 1.3's lane read
-with the grade's corrections) plus 1.6 ps for what a new layout moves: 10 ps, as in the release. The
-grade's own layout reads 6.0 ps at most, so the margin was not changed and the layout was not made again.
+The grade's setup margin is the largest optimistic gap over the layouts read with the grade's corrections
+(8.4 ps on release 1.3's lane, 6.0 and 8.1 ps on the grade's) plus 1.6 ps for what a new layout moves:
+10 ps, as in the release, so the margin was not changed and the layout was not made again. The final
+layout's largest gap (8.1 ps, ``level_counts[19]`` of slot 1) leaves 1.9 ps of that spare.
 
 Not done
 --------
