@@ -68,8 +68,8 @@ top-20     release 1.3, revision 1 (--release)         sign-off    +44.7       0
 top-21     release 1.3, revision 2 (--release)         sign-off    +44.7       0           +6.1          0         0           112,499 (die)
 lane-23    grade 1600, placement with SLVT swaps       placed      -19.7       -246.8      +13.9         n/a       n/a         12,929
 lane-24    grade 1600 lane, whole run (--record)       sign-off    +12.0       0           +5.4          0         0           12,316
-top-22     grade 1600 top, all but DRC (--record)      sign-off    @TW@        0           @TH@          0         n/a         112,499 (die)
-flat-14    flat, grade 1600 lane-24 and top-22         flat        +8.9        0           +5.6          n/a       n/a         n/a
+top-22     grade 1600 top, all but DRC (--record)      sign-off    +11.6       0           +5.6          0         n/a         112,499 (die)
+flat-14    flat, grade 1600 lane-24 and top-22         flat        +8.0        0           +5.5          n/a       n/a         n/a
 =========  ==========================================  ==========  ==========  ==========  ============  ========  ==========  =================
 
 Rows lane-01 to top-04 were made on earlier versions of the RTL, before it was committed. Rows

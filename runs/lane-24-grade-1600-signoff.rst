@@ -69,5 +69,9 @@ SLVT (routed netlist)              7.1%                    8.6%
 =================================  ======================  ======================
 
 The worst setup path runs from ``g_slot[1].g_evaluator[28]...error_rel[2]`` into the candidate selector.
-Power grows by about the ratio of the clocks (8.5%) and a little more for the SLVT cells' leakage. The
+Power grows by 9.9% against the clock's 8.5% (``make power-1600`` and ``make lane-power-split``): the
+register files by 8.2%, logic by 10.2% (70.06 to 77.19 mW), and the clock tree by 12.8% (10.74 to 12.12 mW,
+753 cells against 472). The tree builder made 749 buffers with 660 leaves on the grade's placement, against
+468 and 396 on the release's, with the same settings; why was not traced. Leakage grows only from 464 to
+475 uW, of which the register files hold 387 uW in both. The
 readings check on this layout passed (``lane-23``).

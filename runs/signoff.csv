@@ -48,6 +48,23 @@ ifec_top,setup_slack_ns,0.044706
 ifec_top,synth_cells,9181
 ifec_top,timed_endpoints,19816
 ifec_top,wire_length_um,166800
+ifec_top_1600,bench_cycles,3401
+ifec_top_1600,bench_latency_cycles,16
+ifec_top_1600,bench_latency_duty_cycles,17
+ifec_top_1600,bench_throughput_gbps,256
+ifec_top_1600,cell_area_um2,1992.21
+ifec_top_1600,core_area_um2,112475
+ifec_top_1600,die_area_um2,112499
+ifec_top_1600,excepted_endpoints,13880
+ifec_top_1600,exceptions,11
+ifec_top_1600,hold_slack_ns,0.005601
+ifec_top_1600,max_delays_ns,5.625
+ifec_top_1600,period_ns,0.625
+ifec_top_1600,power_mw,472.792
+ifec_top_1600,setup_slack_ns,0.011559
+ifec_top_1600,synth_cells,9165
+ifec_top_1600,timed_endpoints,19821
+ifec_top_1600,wire_length_um,166471
 ifec_top_eco1,bench_cycles,3524
 ifec_top_eco1,bench_latency_cycles,16
 ifec_top_eco1,bench_latency_duty_cycles,17
