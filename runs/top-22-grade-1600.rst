@@ -58,7 +58,8 @@ The worst setup path is the counters' sum (``u_counters0.gen_counter[2].count[4]
 +11.6 ps); static IR drop is 1.54% on VDD and 1.78% on VSS (at most 2%), with the lanes' own run of
 ``lane-24`` in it. Power is 472.79 mW, 463.80 mW of it the four lanes' and 8.99 mW the top's own, with
 1.93 mW of leakage, 1.90 mW of it in the lanes (``make power-1600``). The levels check passed on the
-lane's whole run.
+lane's whole run. The top's spare groups are the release's, 1.31% of its standard-cell area, which stays
+the listed miss of release 1.2 (``signoff/pending``, ``ifec_top_1600-spare-area``).
 
 Not done
 --------
