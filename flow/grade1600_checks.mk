@@ -122,9 +122,11 @@ power-1600:
 	  TOP_POWER_DB=$(TOP_1600_DB) TOP_POWER_OUT=$(POWER_1600_TOP_OUT) LANE_ABSTRACT=$(LANE_1600)/abstract
 
 # Drop-in: the lane's pins and the top's against release 1.3's abstracts, obstructions free, and the top's pins
-# against the pin map. Both top abstracts are written from the final databases as they stand (make -o), so
-# that the check never remakes a layout.
+# against the pin map. The release's lane and top are made first, since a run of the grade alone builds only
+# what the grade reads of them; both top abstracts are then written from the final databases as they stand
+# (make -o).
 dropin-1600: eco1-sources
+	$(MAKE) lane-abstract top-final
 	$(call inputs_1600,$(LANE)/abstract/ifec_lane.lef $(LANE_1600_LEF) $(LANE_1600_LIBS) $(TOP)/6_final.odb \
 	  $(TOP_1600_DB) $(TOP_1600_DEF))
 	$(PYTHON) scripts/same_abstract.py --pins-only $(LANE)/abstract/ifec_lane.lef $(LANE_1600_LEF)
