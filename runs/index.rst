@@ -70,6 +70,8 @@ lane-23    grade 1600, placement with SLVT swaps       placed      -19.7       -
 lane-24    grade 1600 lane, whole run (--record)       sign-off    +12.0       0           +5.4          0         0           12,316
 top-22     grade 1600 top, all but DRC (--record)      sign-off    +11.6       0           +5.6          0         n/a         112,499 (die)
 flat-14    flat, grade 1600 lane-24 and top-22         flat        +8.0        0           +5.5          n/a       n/a         n/a
+lane-25    grade 1600 lane, clean clone (--release)    sign-off    +12.0       0           +5.4          0         0           12,316
+top-23     grade 1600 top, clean clone (--release)     sign-off    +11.6       0           +5.6          0         0           112,499 (die)
 =========  ==========================================  ==========  ==========  ==========  ============  ========  ==========  =================
 
 Rows lane-01 to top-04 were made on earlier versions of the RTL, before it was committed. Rows
@@ -140,3 +142,6 @@ placement gate and routed closure with its reading corrections (``runs/lane-23-g
 lane's whole sign-off after two fixes that its first run called for (``runs/lane-24-grade-1600-signoff.rst``),
 the top's three layouts and its sign-off checks but DRC, both with ``--record``
 (``runs/top-22-grade-1600.rst``), and flat timing of the grade's top with its lanes (``make flat-1600``).
+
+Rows lane-25 and top-23 are the 1,600 MHz grade from a clean clone of commit 8069d6a beside the locked
+copies, signed off there with ``--release`` (``runs/release-1.4-grade-1600.rst``).
