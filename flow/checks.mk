@@ -174,6 +174,12 @@ mutant-proofs-lane:
 mutant-proofs-top:
 	tests/proofs/top/run_proofs.sh $(BUILD)/proofs/top
 
+# The command handshake with hresetn asserted between clock edges: the core takes only whole commands, and the
+# handshake's previous launch, which read the reset pin, is refuted by the same proof.
+.PHONY: handshake-proof
+handshake-proof:
+	tests/proofs/handshake/run_proof.sh $(BUILD)/proofs/handshake
+
 # Lane power by class (clock tree, hold buffers, spares, SRAM, the rest), from the sign-off's table of each
 # instance's power at the bench activity and the database that the sign-off read.
 POWER_TABLE ?= $(BUILD)/signoff/ifec_lane/power/instances.tsv

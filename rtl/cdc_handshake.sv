@@ -20,13 +20,22 @@ module cdc_handshake #(
   logic             acknowledge;
   logic             request_sync;
   logic             acknowledge_sync;
+  logic             running;
   logic             start;
   logic             new_request;
   logic [WIDTH-1:0] data;
   logic             reply;
 
   // sending side
-  assign start = src_rst_n && src_send && !request && !acknowledge_sync;
+  // The launch reads a registered copy of the reset, so that the request and every data bit see one value of
+  // it even when src_rst_n is asserted between clock edges. A request that escapes the reset then carries one
+  // whole word, and the request's own reset stays immediate. The sender sees the handshake busy until the copy
+  // is high, so that it keeps a word that cannot be launched yet.
+  always_ff @(posedge src_clk) begin
+    running <= src_rst_n;
+  end
+
+  assign start = running && src_send && !request && !acknowledge_sync;
 
   always_ff @(posedge src_clk) begin
     if (!src_rst_n) begin
@@ -51,7 +60,7 @@ module cdc_handshake #(
     .q(acknowledge_sync)
   );
 
-  assign src_busy = request || acknowledge_sync;
+  assign src_busy = request || acknowledge_sync || !running;
   assign src_done = request && acknowledge_sync;
   assign src_reply = reply;
 
