@@ -55,9 +55,7 @@ help:
 	@echo "make mutant-proofs    prove that the surviving mutants which no port sequence shows change no output"
 	@echo "make lane-readings    hold the router's final reading of the lane to the sign-off's worst endpoints"
 	@echo "make lane-power-split top-power-split   power of each level by class from the sign-off's instance power table"
-	@echo "make eco1-layout eco1-gds   revision 2 of the top, a metal-only change on revision 1 (eco/)"
-	@echo "make eco1-checks      scan, reset, equivalence, flat timing, spares, leaf arrivals, wells and masks of it"
-	@echo "make handoff-eco1     hand-off views of revision 2"
+	@echo "make handshake-proof  prove that the core takes only whole commands when hresetn is asserted between edges"
 	@echo "make ci               model tests, bench checks, the flow through routing at both levels, proofs,"
 	@echo "                      simulations and flat timing on its netlists"
 	@echo "Variables: BUILD=$(BUILD) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)"
@@ -67,6 +65,7 @@ include tools/tools.mk
 include flow/lane.mk
 -include flow/top.mk
 -include tools/equiv.mk
+include flow/bench_copies.mk
 -include tools/sim.mk
 -include flow/checks.mk
 
@@ -84,10 +83,10 @@ top-slack:
 # goes through detailed routing at both levels, then the proofs, simulations and flat timing on its last
 # netlists. Three threads for each level's checks and THREADS for the flow keep the machine's cores busy
 # without oversubscribing them.
-.PHONY: ci ci-model ci-function ci-function-lane ci-function-top ci-function-eco1 ci-function-1600 ci-layout ci-netlists ci-eco1
+.PHONY: ci ci-model ci-function ci-function-lane ci-function-top ci-function-1600 ci-layout ci-netlists
 ci:
 	$(MAKE) ci-model
-	$(MAKE) -j6 ci-function-lane ci-function-top ci-function-eco1 ci-function-1600 ci-layout mutant-proofs
+	$(MAKE) -j6 ci-function-lane ci-function-top ci-function-1600 ci-layout mutant-proofs handshake-proof
 
 ci-model: stamps-test spares-cases grade-files dropin-cases slvt-cones-cases
 	$(PYTHON) -m pytest model -q
@@ -97,14 +96,11 @@ ci-function: ci-function-lane ci-function-top
 ci-function-lane:
 	$(SIGNOFF) run signoff/ifec_lane.toml --only lock,design,bench,coverage,mutants -j 3 --out $(BUILD)/signoff/ci_lane_function
 
-ci-function-top:
+ci-function-top: bench-copies
 	$(SIGNOFF) run signoff/ifec_top.toml --only lock,design,bench,coverage,mutants -j 3 --out $(BUILD)/signoff/ci_top_function
 
-ci-function-eco1: eco1-sources
-	$(SIGNOFF) run signoff/ifec_top_eco1.toml --only lock,design,bench -j 3 --out $(BUILD)/signoff/ci_eco1_function
-
 # speed grade 1600: its benches at 625 ps; the grade's layouts run in make signoff, not here
-ci-function-1600: eco1-sources
+ci-function-1600: bench-copies
 	$(SIGNOFF) run signoff/ifec_lane_1600.toml --only lock,design,bench -j 2 --out $(BUILD)/signoff/ci_lane_1600_function
 	$(SIGNOFF) run signoff/ifec_top_1600.toml --only lock,design,bench -j 2 --out $(BUILD)/signoff/ci_top_1600_function
 
@@ -120,12 +116,6 @@ ci-netlists:
 	$(MAKE) -j1 lane-xsim top-xsim lane-xsim-netlist top-xsim-netlist \
 	  LANE_SCAN_DB=$(BUILD)/ifec_lane/6_final.odb TOP_SCAN_DB=$(BUILD)/ifec_top/6_final.odb
 	$(MAKE) -j1 flat-timing
-	$(MAKE) ci-eco1
-
-# revision 2's layout on the routed top, and its netlist proved against the patched RTL
-ci-eco1:
-	$(MAKE) -j1 eco1-layout
-	$(MAKE) -j1 eco1-equiv
 
 # pictures of both routed levels, for the run records
 .PHONY: picture
@@ -140,9 +130,6 @@ picture:
 # hand-off views of both levels, their manifest and checks, and the pin map
 include flow/handoff.mk
 
-# revision 2 of the top, a metal-only change on revision 1
-include flow/eco.mk
-
 # speed grade 1600, the core clock at 625 ps beside the release
 include flow/grade1600.mk
 include flow/dropin_cases.mk
@@ -150,8 +137,8 @@ include flow/grade1600_checks.mk
 include flow/slvt_cones.mk
 
 # sign-off of both grades, each of which may also run alone: every level rebuilt to GDS and its views, the whole
-# command on each configuration, and the project's own scripts. The 1,475 MHz grade is the lane, revision 1's
-# top and revision 2's top made on it; the 1,600 MHz grade is its lane and top (flow/grade1600.mk).
+# command on each configuration, and the project's own scripts. Each grade is its lane and its top; the
+# 1,600 MHz grade's settings stand in flow/grade1600.mk.
 .PHONY: signoff signoff-1475 signoff-1600
 SIGNOFF_FLAGS ?= --record
 
@@ -160,8 +147,6 @@ signoff:
 	$(MAKE) signoff-1600
 
 signoff-1475: ci-layout
-	$(MAKE) eco1-synth eco1-gds
 	$(SIGNOFF) run signoff/ifec_lane.toml -j 4 $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/ifec_top.toml -j 4 $(SIGNOFF_FLAGS)
-	$(SIGNOFF) run signoff/ifec_top_eco1.toml -j 4 $(SIGNOFF_FLAGS)
-	$(MAKE) targets wells eco1-checks
+	$(MAKE) targets wells handshake-proof

@@ -53,7 +53,7 @@
     "top": "ifec_top_tb",
     "files": [
       "tb/ifec_ref_pkg.sv",
-      "tb/ifec_top_tb.sv"
+      "build/bench/ifec_top_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -69,7 +69,8 @@
       "+test=core_reset",
       "+test=snapshot_reset",
       "+test=ahb",
-      "+test=min_reset +verilator+rand+reset+2"
+      "+test=min_reset +verilator+rand+reset+2",
+      "+test=snapshot_flag"
     ]
   },
   "spec": "doc/spec.rst",

@@ -21,7 +21,7 @@
     "rtl/lane_switch.sv",
     "rtl/fec_counters.sv",
     "rtl/ahb_regs.sv",
-    "build/eco1/rtl/register_bank.sv",
+    "rtl/register_bank.sv",
     "rtl/ifec_top.sv"
   ],
   "inc": [],
@@ -53,7 +53,7 @@
     "top": "ifec_top_tb",
     "files": [
       "tb/ifec_ref_pkg.sv",
-      "build/eco1/tb/ifec_top_tb.sv"
+      "build/bench/ifec_top_tb.sv"
     ],
     "inc": [],
     "data": [],

@@ -1,5 +1,6 @@
-# Revision 2 of the top: a metal-only change on revision 1's final database. The frozen RTL, testbench and
-# scripts stay as they are; make applies the patches in eco/ to copies under $(ECO_SOURCES).
+# Revision 2 of the top as a metal-only change on revision 1's final database, with flow/eco_checks.mk. The
+# Makefile no longer includes either file, since the top is laid out from RTL that holds revision 2; they run at
+# commit d4effdf, where make applies the patches in eco/ to copies under $(ECO_SOURCES).
 ECO_SOURCES = $(BUILD)/eco1
 ECO_TOP = $(BUILD)/ifec_top_eco1
 ECO_FILES = rtl/lane.f $(ECO_SOURCES)/top.f

@@ -16,19 +16,17 @@ LANE_1600_VARS = LANE=$(LANE_1600) LANE_SDC=constraints/ifec_lane_1600.sdc PNR_H
   LANE_EQUIV_HINTS=$(LANE)/stages \
   LANE_GRADE_SOURCES="tools/pnr_hooks.tcl flow/lane/place.tcl flow/lane/extraction_1600.tsv scripts/spef_scale.py"
 
-# the top: revision 2's synthesised netlist (eco/, made as revision 1's was), the grade's lane views, and every
-# pin where release 1.3 has it
-TOP_1600_VARS = TOP=$(TOP_1600) TOP_FILES="$(ECO_FILES)" TOP_SDC=constraints/ifec_top_1600.sdc \
-  TOP_SYNTH_FROM=$(ECO_TOP)/1_synth.v TOP_HOOKS=tools/top_hooks_1600.tcl \
-  LANE_ABSTRACT=$(LANE_1600)/abstract LANE_GDS=$(LANE_1600)/6_final.gds TOP_FLOORPLAN_SCRIPT=floorplan_1600.tcl \
-  TOP_GRADE_SOURCES="flow/top/floorplan.tcl doc/pin_map.csv tools/top_hooks.tcl"
+# the top: the release's synthesised netlist and the grade's lane views
+TOP_1600_VARS = TOP=$(TOP_1600) TOP_SDC=constraints/ifec_top_1600.sdc TOP_SYNTH_FROM=$(TOP)/1_synth.v \
+  TOP_HOOKS=tools/top_hooks_1600.tcl LANE_ABSTRACT=$(LANE_1600)/abstract LANE_GDS=$(LANE_1600)/6_final.gds \
+  TOP_GRADE_SOURCES=tools/top_hooks.tcl
 
 # make lane-1600-STEP and top-1600-STEP run the level's STEP target (make help) for the grade
 lane-1600-%: $(LANE)/1_synth.v
 	$(MAKE) $(LANE_1600_VARS) lane-$*
 
-top-1600-%: eco1-sources
-	$(MAKE) eco1-synth lane-1600-abstract lane-1600-gds
+top-1600-%:
+	$(MAKE) top-synth lane-1600-abstract lane-1600-gds
 	$(MAKE) $(TOP_1600_VARS) top-$*
 
 # the grade's files as scripts/grade_files.py writes them from the release's

@@ -60,33 +60,33 @@ targets-1600:
 	  --flat $(FLAT_1600_SUMMARIES) --prefix flat-1600 --bench $(BENCH_1600) \
 	  --throughput-min $(TARGETS_1600_THROUGHPUT) --hold-max $(TARGETS_1600_HOLD)
 
-# equivalence: the lane against the frozen RTL, the top against revision 2's patched RTL
+# equivalence of both levels with the RTL
 # The grade's lane starts from the release's synthesised netlist, so the release's synthesis stages guide its
 # proof. They belong to that netlist alone, hence the comparison first.
 EQUIV_1600 ?= $(BUILD)/equiv_1600
 
-equiv-1600: eco1-sources
+equiv-1600:
 	$(call inputs_1600,$(LANE_1600_NETLIST) $(TOP_1600_NETLIST) $(LANE_1600)/1_synth.v $(LANE)/stages/hints.lec)
 	@cmp -s $(LANE)/1_synth.v $(LANE_1600)/1_synth.v \
 	  || { echo "$@: $(LANE_1600)/1_synth.v differs from $(LANE)/1_synth.v, whose stages guide the proof"; exit 1; }
 	$(MAKE) lane-equiv LANE_EQUIV_NETLIST=$(LANE_1600_NETLIST) LANE_EQUIV_HINTS=$(LANE)/stages EQUIV_DIR=$(EQUIV_1600)
-	$(MAKE) top-equiv TOP_FILES="$(ECO_FILES)" TOP_EQUIV_NETLIST=$(TOP_1600_NETLIST) EQUIV_DIR=$(EQUIV_1600)
+	$(MAKE) top-equiv TOP_EQUIV_NETLIST=$(TOP_1600_NETLIST) EQUIV_DIR=$(EQUIV_1600)
 
-# scan shift through every chain; the top's hclk chain holds revision 2's 762 flops, and no spare is taken
+# scan shift through every chain
 SCANSIM_1600 ?= $(BUILD)/scansim_1600
 
 scan-sim-1600:
 	$(call inputs_1600,$(LANE_1600_DB) $(TOP_1600_DB) $(LANE_1600_LEF))
 	$(MAKE) lane-scan-sim SCANSIM=$(SCANSIM_1600) LANE_SCAN_DB=$(LANE_1600_DB) LANE_SCAN_NETLIST=
-	$(MAKE) eco1-scan-sim ECO1_SCANSIM=$(SCANSIM_1600) ECO1_DB=$(TOP_1600_DB) ECO1_LANE_DB=$(LANE_1600_DB) \
-	  SCAN_LANE_LEF=$(LANE_1600_LEF) ECO1_PATCH=
+	$(MAKE) top-scan-sim SCANSIM=$(SCANSIM_1600) TOP_SCAN_DB=$(TOP_1600_DB) LANE_SCAN_DB=$(LANE_1600_DB) \
+	  SCAN_LANE_LEF=$(LANE_1600_LEF) TOP_SCAN_NETLIST= LANE_SCAN_NETLIST=
 
-# four-state reset on RTL and netlists; the top with revision 2's reset testbench
-xsim-1600: eco1-sources
+# four-state reset on RTL and netlists
+xsim-1600:
 	$(call inputs_1600,$(LANE_1600_DB) $(TOP_1600_DB) $(LANE_1600_LEF))
 	$(MAKE) lane-xsim lane-xsim-netlist SCANSIM=$(SCANSIM_1600) LANE_SCAN_DB=$(LANE_1600_DB) LANE_SCAN_NETLIST=
-	$(MAKE) eco1-xsim eco1-xsim-netlist ECO1_SCANSIM=$(SCANSIM_1600) ECO1_DB=$(TOP_1600_DB) ECO1_LANE_DB=$(LANE_1600_DB) \
-	  SCAN_LANE_LEF=$(LANE_1600_LEF)
+	$(MAKE) top-xsim top-xsim-netlist SCANSIM=$(SCANSIM_1600) TOP_SCAN_DB=$(TOP_1600_DB) LANE_SCAN_DB=$(LANE_1600_DB) \
+	  SCAN_LANE_LEF=$(LANE_1600_LEF) TOP_SCAN_NETLIST= LANE_SCAN_NETLIST=
 
 # n-well taps in the GDS of both levels
 wells-1600:
@@ -121,11 +121,11 @@ power-1600:
 	$(MAKE) top-power-split TOP_POWER_RUN=$(SIGNOFF_TOP_1600) LANE_POWER_REPORT=$(SIGNOFF_LANE_1600)/report.json \
 	  TOP_POWER_DB=$(TOP_1600_DB) TOP_POWER_OUT=$(POWER_1600_TOP_OUT) LANE_ABSTRACT=$(LANE_1600)/abstract
 
-# Drop-in: the lane's pins and the top's against release 1.3's abstracts, obstructions free, and the top's pins
-# against the pin map. The release's lane and top are made first, since a run of the grade alone builds only
-# what the grade reads of them; both top abstracts are then written from the final databases as they stand
-# (make -o).
-dropin-1600: eco1-sources
+# Drop-in: the grade's lane and top pins against the 1,475 MHz grade's abstracts, obstructions free, and both
+# tops' pins against the pin map. The 1,475 MHz lane and top are made first, since a run of the grade alone
+# builds only what the grade reads of them; both top abstracts are then written from the final databases as
+# they stand (make -o).
+dropin-1600:
 	$(MAKE) lane-abstract top-final
 	$(call inputs_1600,$(LANE)/abstract/ifec_lane.lef $(LANE_1600_LEF) $(LANE_1600_LIBS) $(TOP)/6_final.odb \
 	  $(TOP_1600_DB) $(TOP_1600_DEF))
@@ -133,6 +133,7 @@ dropin-1600: eco1-sources
 	$(MAKE) -o $(TOP)/6_final.odb top-abstract
 	$(MAKE) $(TOP_1600_VARS) -o $(TOP_1600_DB) top-abstract
 	$(PYTHON) scripts/same_abstract.py --pins-only $(TOP_LEF) $(TOP_1600_LEF)
+	$(PYTHON) scripts/pin_map.py --def $(TOP)/6_final.def --compare doc/pin_map.csv
 	$(PYTHON) scripts/pin_map.py --def $(TOP_1600_DEF) --compare doc/pin_map.csv
 
 # Hand-off views of the grade beside the release's, made by the release's hand-off with both levels' grade
@@ -141,7 +142,7 @@ HANDOFF_1600 ?= $(BUILD)/handoff_1600
 HANDOFF_1600_VARS = $(LANE_1600_VARS) $(TOP_1600_VARS) $(SPARES_1600_VARS) HANDOFF=$(HANDOFF_1600) \
   VIEWS_CASES=$(BUILD)/views_cases/handoff_1600
 
-handoff-1600: eco1-sources
+handoff-1600:
 	$(MAKE) $(HANDOFF_1600_VARS) lane-gds lane-abstract top-gds top-abstract
 	$(MAKE) dropin-1600
 	$(MAKE) $(HANDOFF_1600_VARS) handoff

@@ -84,12 +84,10 @@ $(TOP)/1_synth.v: $(TOP)/stamps/1_synth.sha
 	cp $(TOP_SYNTH_FROM) $@
 endif
 
-# floorplan, scan flops and grid
-# A speed grade may lay the floorplan with a script of its own (TOP_FLOORPLAN_SCRIPT).
-TOP_FLOORPLAN_SCRIPT ?= floorplan.tcl
-$(call top_stamp,2_1_floorplan,$(TOP)/1_synth.v,$(TOP_FLOORPLAN_SCRIPT),,$(TOP_SCRIPTS)/load.tcl $(TOP_SDC))
+# floorplan, scan flops and grid; the spine's pins come from the pin map
+$(call top_stamp,2_1_floorplan,$(TOP)/1_synth.v,floorplan.tcl,,$(TOP_SCRIPTS)/load.tcl $(TOP_SDC) doc/pin_map.csv)
 $(TOP)/2_1_floorplan.odb: $(TOP)/1_synth.v $(TOP)/stamps/2_1_floorplan.sha
-	$(call top_step,2_1_floorplan,$<,$(TOP_FLOORPLAN_SCRIPT))
+	$(call top_step,2_1_floorplan,$<,floorplan.tcl)
 
 $(call top_stamp,2_2_scan,$(TOP)/2_1_floorplan.odb,scan.tcl,,)
 $(TOP)/2_2_scan.odb: $(TOP)/2_1_floorplan.odb $(TOP)/stamps/2_2_scan.sha

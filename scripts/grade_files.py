@@ -27,8 +27,7 @@ FILES = [
      {"set core_period 678": 1, "set_max_delay 678 ": 3}, "#"),
     ("designs/ifec_lane.json", "designs/ifec_lane_{grade}.json",
      {'"period_ns": 0.678,': 1, '"target_ns": 0.678': 1}, None),
-    # the grade's top carries revision 2's function, so its design file is revision 2's
-    ("designs/ifec_top_eco1.json", "designs/ifec_top_{grade}.json",
+    ("designs/ifec_top.json", "designs/ifec_top_{grade}.json",
      {'"period_ns": 0.678,': 1, '"target_ns": 0.678': 1}, None),
 ]
 

@@ -229,16 +229,41 @@ foreach port $sym_ports {
 }
 
 # bus, clocks, resets, mode and scan at the spine's west end
-set spine_ports {}
-foreach bterm [$block getBTerms] {
-    if {![llength [$bterm getBPins]]} {
-        lappend spine_ports [$bterm getName]
+# Each takes its layer and place from the pin map (doc/pin_map.csv), so that every layout of the top keeps the
+# pins where the chip has them. These are on M4 alone, because the grid's M6 straps cross the spine from the
+# west edge and would short pins placed on their tracks. A pin that the map lacks, or a row of another edge,
+# stops the step.
+set pin_map_path [file normalize [file join [file dirname [info script]] .. .. doc pin_map.csv]]
+set pin_rows [dict create]
+set pin_map [open $pin_map_path]
+set header {}
+while {[gets $pin_map line] >= 0} {
+    if {[string match #* $line] || $line eq ""} continue
+    set fields [split $line ,]
+    if {$header eq {}} {
+        set header $fields
+        if {[lrange $header 0 7] ne {pin bus lane bit edge layer x_um y_um}} {
+            error "floorplan: $pin_map_path has the columns '$header'"
+        }
+        continue
     }
+    lassign $fields pin - - - edge layer x y
+    dict set pin_rows $pin [list $edge $layer $x $y]
 }
-# These take M4 alone, because the grid's M6 straps cross the spine from the west edge and would short pins
-# placed on their tracks.
-set_io_pin_constraint -pin_names $spine_ports -region left:$spine_bottom-$spine_top
-place_pins -hor_layers M4 -ver_layers M5
+close $pin_map
+if {![dict size $pin_rows]} { error "floorplan: no rows in $pin_map_path" }
+
+set spine_pins 0
+foreach bterm [$block getBTerms] {
+    if {[llength [$bterm getBPins]] || [$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    if {![dict exists $pin_rows $name]} { error "floorplan: pin $name is not in $pin_map_path" }
+    lassign [dict get $pin_rows $name] edge layer x y
+    if {$edge ne "west"} { error "floorplan: pin $name stands on the $edge edge in the pin map, not at the spine's west end" }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+    incr spine_pins
+}
+puts "floorplan: $spine_pins pins placed from the pin map"
 
 report_design_area
 save_step
