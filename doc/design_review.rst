@@ -54,8 +54,8 @@ they are. Every result below is from the runs of release 1.0 (``runs/``).
        cycle after its rise meets a slave still in reset, which answers OKAY,
        and the write is lost.
      - high
-     - ``hresetn`` is released synchronously to ``hclk``, is timed as an hclk
-       input and resets the slave directly.
+     - ``hresetn`` is released synchronously to ``hclk``, its release is timed
+       as an hclk input, and it resets the slave directly.
      - top testbench, test=hreset (a read and a write in the first cycles
        after the rise)
      - passed: top hreset; run top-12
@@ -79,8 +79,13 @@ they are. Every result below is from the runs of release 1.0 (``runs/``).
        request and the synchronised acknowledge are both low. ``hresetn``
        lasts at least 16 hclk cycles.
      - top testbench, test=hreset (``hresetn`` in each hclk cycle of a map
-       transfer, only the old, new or identity map applied)
-     - passed: top hreset; run top-12
+       transfer, only the old, new or identity map applied), and
+       ``make handshake-proof`` (``hresetn`` asserted between hclk edges)
+     - passed: top hreset, run top-12; ``make handshake-proof`` (not a run of
+       release 1.0) proved by induction for a core clock 2 to 6 times hclk,
+       with the launch that read the pin refuted. The crossing is safe for an
+       asynchronous assertion too, because the launch reads a registered copy
+       of ``hresetn``.
    * - 6
      - A core reset arrives while the symbol gearbox holds 12 symbols. Its
        clock gate stays closed, the reset does not act, and the first beat after

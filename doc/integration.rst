@@ -192,9 +192,10 @@ Resets and bring-up
 ===================
 
 ``core_rst_n`` is asynchronous and active low and is synchronised inside the
-block. ``hresetn`` follows AHB-Lite and must be released synchronously to
-``hclk``. Both clocks must run at their rates during each reset and for the
-rest of bring-up.
+block. ``hresetn`` follows AHB-Lite. It may be asserted at any time. Its
+release must be synchronous to ``hclk`` and within the 1.1 ns input budget.
+Both clocks must run at their rates during each reset and for the rest of
+bring-up.
 
 ==============  ===================================  ============================
 Reset           Minimum length                       Clocks during the reset

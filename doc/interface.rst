@@ -16,9 +16,9 @@ the figures below are in the specification.
 Top ports
 =========
 
-==================  ====  =====  ========  ==========================================================
+==================  ====  =====  ========  ================================================================================
 Port                Dir   Width  Clock     Description
-==================  ====  =====  ========  ==========================================================
+==================  ====  =====  ========  ================================================================================
 ``soft{k}_data``    in    640    core_clk  soft bits of lane k (k = 0 to 3), format below
 ``soft{k}_valid``   in    1      core_clk  the beat on ``soft{k}_data`` is valid
 ``soft{k}_start``   in    1      core_clk  with valid, the beat is the first of a five-word group
@@ -39,12 +39,12 @@ Port                Dir   Width  Clock     Description
 ``core_clk``        in    1      none      core clock, 1.475 GHz
 ``hclk``            in    1      none      register clock, 500 MHz, asynchronous to ``core_clk``
 ``core_rst_n``      in    1      none      core reset, asynchronous, active low
-``hresetn``         in    1      hclk      AHB reset, active low, released synchronously to ``hclk``
+``hresetn``         in    1      hclk      AHB reset, active low, asserted at any time, released synchronously to ``hclk``
 ``scan_en``         in    1      none      scan shift enable and clock-gate test enable, 0 in func
 ``test_mode``       in    1      none      1 in shift, bypasses the core reset synchroniser
 ``scan_in``         in    34     none      scan chain inputs, numbering below
 ``scan_out``        out   34     none      scan chain outputs, numbering below
-==================  ====  =====  ========  ==========================================================
+==================  ====  =====  ========  ================================================================================
 
 Scan chain 0 is the top's ``core_clk`` chain, chain 1 the top's ``hclk``
 chain, and chain 2 + 8 x lane + c is chain c (0 to 7) of that lane. The RTL
@@ -180,8 +180,9 @@ not depend on the address. A testbench must wait on ``hreadyout`` rather than
 count cycles. The two-cycle ERROR response is one cycle with ``hreadyout``
 low and ``hresp`` high, then one with both high. ``hrdata`` is valid in the
 last cycle of a read's data phase with OKAY, and its value at other times is
-not specified. While ``hresetn`` is low, ``hreadyout`` is high and ``hresp``
-is low.
+not specified. From the first rising edge of ``hclk`` at which ``hresetn`` is
+low until its release, ``hreadyout`` is high and ``hresp`` is low. The 1.1 ns
+input budget of ``hresetn`` applies to its release.
 
 Register map
 ============
@@ -229,7 +230,9 @@ SCORE_LIMIT    31:6     0       reserved
 SNAPSHOT       31:0     none    a write of any value takes a snapshot, reads return 0
 STATUS         0        none    the core domain is in reset (synchronised to hclk)
 STATUS         1        1       a configuration word is waiting to be sent, or a transfer to the
-                                core has not yet finished all four phases
+                                core has not yet finished all four phases. A core reset sets it from
+                                the hclk cycle after STATUS[0] turns 1 until the configuration word
+                                sent after the reset has finished all four phases.
 STATUS         2        none    the core is configured, that is, a configuration word has arrived
                                 since the last core reset (synchronised to hclk)
 STATUS         3        0       ``snapshot_refused`` (revision 2), read-only. It is set when a write to
@@ -265,14 +268,15 @@ rates and the core domain out of reset.
 
 A write to SNAPSHOT copies all twelve counters in one core cycle, and each
 counter restarts from that cycle's increment. The sum of all snapshots
-therefore equals all events. The write completes when the copy is in the
-holding registers. It completes with ERROR, and the holding registers keep
-their values, when the core domain is in reset or not configured (STATUS[0]
-high or STATUS[2] low) at the time the write is taken, or when a core reset
-starts before its request reaches the core. A snapshot includes each word
-whose last soft bit reached the west pins 16 or more ``core_clk`` cycles
-before the write was taken, and no word whose last soft bit arrived after the
-write completed. For the words in between, which snapshot counts them is free.
+therefore equals all events unless ``hresetn`` meets a SNAPSHOT. The write
+completes when the copy is in the holding registers. It completes with ERROR,
+and the holding registers keep their values, when the core domain is in reset
+or not configured (STATUS[0] high or STATUS[2] low) at the time the write is
+taken, or when a core reset starts before its request reaches the core. A
+snapshot includes each word whose last soft bit reached the west pins 16 or
+more ``core_clk`` cycles before the write was taken, and no word whose last
+soft bit arrived after the write completed. For the words in between, which
+snapshot counts them is free.
 
 Requests that meet
 ==================
@@ -315,7 +319,9 @@ Core reset during a SNAPSHOT                      OKAY with a copy taken before 
                                                   a mixture, and then the reset configuration.
 ``hresetn`` during a SNAPSHOT                     The transfer is abandoned with the master's reset. The holding
                                                   registers are cleared, and no copy from before the reset is loaded
-                                                  after it.
+                                                  after it. If the request has reached the core, the core takes the
+                                                  snapshot and restarts its counters, and the events that its copy
+                                                  holds are lost.
 STATUS read right after a SNAPSHOT write          Revision 2. STATUS[3] (``snapshot_refused``) gives the outcome of
                                                   that write. The flag changes before the write completes on the bus.
 ``snapshot_refused`` and ``hresetn``              Revision 2. Cleared. A STATUS read in the first cycle after
@@ -352,6 +358,9 @@ Reset                         Effect alone                                      
                               configuration is sent after the release. Traffic
                               goes on with the previous configuration until it
                               arrives, and the live counters keep counting.
+                              The reset configuration is in use within 64
+                              ``core_clk`` cycles after ``hresetn`` rises, with
+                              the core domain out of reset.
 both together                 As both. The configuration is sent after            as each alone
                               ``hresetn`` rises.
 ============================  ==================================================  ==========================================
