@@ -86,12 +86,10 @@ not affect them. Output port k carries lane LANE_MAP[k], which is the
 identity after reset.
 
 The AHB, clock, reset, mode and scan pins are on M4 at the spine's west end,
-between 160.812 and 190.764 um. The pin placer orders them by the cells that
-they reach, so a new placement of the top can reorder them within that range:
-in release 1.2, whose top was placed again with its spare cells, 68 of them
-(AHB data, address and control, ``hclk``, ``core_rst_n``, ``test_mode`` and two
-``scan_out`` bits) stand at other heights than in release 1.1, all within the
-range. The soft and symbol pins did not move.
+between 160.812 and 190.764 um. Every layout of the top, at either grade,
+takes their layers and places from the pin map, so they stay where the map
+has them when the top is laid out again. The floorplan stops on a pin that
+the map lacks.
 
 Soft input
 ==========
@@ -233,19 +231,20 @@ as the chain holds flops.
 Scan bit               Chain                Clock       Flops                   Source
 =====================  ===================  ==========  ======================  ==================================
 0                      top                  core_clk    1,855                   run top-18
-1                      top                  hclk        761, 762 in revision 2  runs top-18 and top-19
+1                      top                  hclk        763                     761 in run top-18, with the
+                                                                                STATUS[3] flag and the registered
+                                                                                copy of ``hresetn``, not yet
+                                                                                measured
 2 + 8 x lane + c       chain c of the lane  core_clk    1,881 or 1,882          run lane-20 (15,053 flops in
                                                                                 eighths, 1,881 for c = 0, 2, 5)
 =====================  ===================  ==========  ======================  ==================================
 
 The chain lengths follow from the flop counts and the stitching, not from
 the outline. The spare registers (32 in each lane, 28 at the top) are on no
-chain, but for revision 2's flag register, which is the spare register of
-group 12 and follows ``response_rdata[3]`` in the hclk chain. The scan shift
-simulation passed all 8 lane chains and all 34 chains of the block in both
-revisions. A full load therefore takes 1,882 shift cycles, 9.41 us at
-200 MHz. In shift mode ``scan_en`` and ``test_mode`` are both 1 and both
-clocks run at 200 MHz. ``test_mode`` bypasses the core reset synchroniser,
+chain. The scan shift simulation passed all 8 lane chains and all 34 chains
+of the block on the layouts of release 1.3. A full load therefore takes 1,882
+shift cycles, 9.41 us at 200 MHz. In shift mode ``scan_en`` and ``test_mode``
+are both 1 and both clocks run at 200 MHz. ``test_mode`` bypasses the core reset synchroniser,
 and ``core_rst_n`` then acts directly. In functional mode both are 0.
 
 Supply and package
@@ -315,28 +314,22 @@ of every cell of some group. The groups and their mix are described in the
 specification (Floorplan, Spare cells). A lane change uses the spares inside
 the lane and is seen at the top only through the lane's views.
 
-Revision 2 of the top (specification, Revision 2) is delivered by
-``make handoff-eco1`` in ``build/handoff_eco1``. Its GDS, netlist and SPEF
-are revision 2's, and every other view is the same file as revision 1's. The
-top's LEF is revision 1's, and the target fails unless an abstract written
-from revision 2's layout equals it byte for byte. Its pins, their order and
-the outline are unchanged, so the pin map holds for both revisions. Its spare
-list has a ``taken_by`` column, which names the revision that took a cell
-(``revision2``) and is ``-`` for a free one; 20 cells of groups 11 to 14 are
-taken.
-
-The 1,600 MHz grade (specification, Speed grades) is delivered by
-``make handoff-1600`` in ``build/handoff_1600``, with the same files and
-manifest as ``make handoff``. One pin map and one bump map serve both
-grades. The grade's lane LEF has the release's pins and outline, and its top
-abstract the release's pins. ``make dropin-1600`` compares both abstracts
-with the release's pin by pin, obstructions aside, and the top's pins with
-``doc/pin_map.csv``, and the hand-off stops if they differ. Every other
-view differs between the grades: the GDS, netlists and SPEF of both levels,
-the lane's Liberty views and the lane's obstructions, and the SDC of both
-levels, whose ``core_clk`` period is 625 ps. The grade's top carries
-revision 2's function (ID 0x1FEC0220, STATUS bit 3) and its hclk scan chain
-holds 762 flops. The chip takes either grade's views without another change.
+Each speed grade (specification, Speed grades) has one top, laid out from
+the RTL, and both tops carry revision 2 of the register function
+(specification, Revision 2), with ID 0x1FEC0220 and STATUS bit 3.
+``make handoff`` delivers the 1,475 MHz grade's views, and
+``make handoff-1600`` the 1,600 MHz grade's in ``build/handoff_1600``, with
+the same files and manifest. Both
+tops have the pins of the pin map, and the grade's lane LEF has the 1,475 MHz
+lane's pins and outline, so one pin map and one bump map serve both grades.
+``make dropin-1600``, which the grade's hand-off runs first, compares the
+grade's lane and top abstracts with the 1,475 MHz grade's pin by pin,
+obstructions aside, and the pins of both tops with ``doc/pin_map.csv``, and
+the hand-off stops if they differ. Every other view differs between the
+grades: the GDS, netlists and SPEF of both levels, the lane's Liberty views
+and the lane's obstructions, and the SDC of both levels, whose ``core_clk``
+period is 625 ps. The chip takes either grade's views without another
+change.
 
 The kit has one set of extraction rules, so one extraction serves both
 corners at each level. The register files (``fakeregfile_128x64``) have no

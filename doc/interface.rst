@@ -190,9 +190,9 @@ Register map
 The slave decodes all 12 address bits. The counter block of lane l starts at
 0x100 + 0x20 x l.
 
-Revision 2 of the top is a metal-only change of revision 1. It differs only
-in the register fields marked revision 2 below, and in the rules that name
-them.
+The top is revision 2. The register fields marked revision 2 below, and the
+rules that name them, are those in which it differs from revision 1 (release
+1.2). Software tells the revisions apart by ID bits 15:8.
 
 =========================  =============  ======  =====================  ========================================================
 Offset                     Name           Access  Reset                  Description
