@@ -218,7 +218,11 @@ The plan for revision 2 of the top, a change of the register slave in the metal 
 review round of the same kind. It worked the flag's set and clear terms through every way a SNAPSHOT
 write completes, a STATUS read right after one, each reset alone and together, and shift. Its five
 findings are R2-1 to R2-5, and the specification's section on revision 2 carries the fixes. The results
-are from the development build of release 1.3 (run ``top-19``).
+are from the development build of release 1.3 (run ``top-19``). The top is now laid out from RTL that holds
+revision 2, so R2-1 and R2-3, which concern the wiring in spare cells, no longer apply, and their checks run
+only at commit d4effdf. R2-2, R2-4 and R2-5 hold for the RTL as they did for the metal change: the flag is
+stitched into the hclk chain with the other registers, and the crossings check and the top testbench's
+refusal in core reset run on every layout.
 
 .. list-table::
    :header-rows: 1
@@ -306,7 +310,8 @@ speed grades carries the fixes. The results are from the development build of th
      - The pin placer orders the top's bus, clock, reset, scan and test pins at the spine's west end and
        moved 68 of them in each of releases 1.1 and 1.2, so the grade would not be a drop-in.
      - high
-     - The grade's top floorplan places every one of those pins from the pin map.
+     - The grade's top floorplan places every one of those pins from the pin map, and so does the
+       1,475 MHz top's since it is laid out from RTL that holds revision 2.
      - ``make dropin-1600`` (both abstracts pin by pin, and the pin map rows)
      - passed: 838 lane pins, 3,381 top pins and 3,379 pin map rows equal release 1.3's
    * - G-3
