@@ -75,7 +75,8 @@ views-snippets:
 	  VIEWS_LANE_LIBS=tests/cases/views/ifec_lane_TT.lib VIEWS_TOP_DEF=tests/cases/views/ifec_top.def VIEWS_TOP_GDS= \
 	  VIEWS_TOP_LEF=tests/cases/views/ifec_top.lef VIEWS_CASES=$(BUILD)/views_cases/snippets
 
-# pin map of the top, committed with the run that made its DEF
+# Pin map of the top, committed with the run that made its DEF. Every top floorplan reads the map, so a new
+# header alone redoes each top layout from its floorplan; make dropin-1600 compares the pins without writing.
 PIN_MAP_DEF ?= $(TOP)/6_final.def
 PIN_MAP_RUN ?= $(HANDOFF_RUN)
 
