@@ -14,6 +14,8 @@ trap 'rm -rf "$work"' EXIT
 build=$work/build
 unset MAKEFLAGS MFLAGS MAKELEVEL
 cp -r "$tree"/{Makefile,flow,tools,scripts,rtl,constraints} "$work"/
+mkdir -p "$work"/doc
+cp "$tree"/doc/pin_map.csv "$work"/doc/
 mkdir -p "$build"/ifec_lane/abstract "$build"/ifec_top
 
 targets="lane-gds lane-abstract top-gds"
