@@ -251,7 +251,8 @@ refusal in core reset run on every layout.
        reset, set and clear gates go untested (about 30 stuck-at faults).
      - medium
      - The flag joins the hclk chain by metal after ``response_rdata[3]``, so the chain holds 762 flops.
-     - ``make eco1-scan-sim``, shift hold at FF in the sign-off's ``slack`` and flat timing
+     - ``make eco1-scan-sim`` at d4effdf, now ``make top-scan-sim`` (763 flops, run ``top-24``), shift
+       hold at FF in the sign-off's ``slack`` and flat timing
      - passed: every chain shifts, chain 1 holds 762 flops; shift hold met at FF
    * - R2-3
      - Revision 1 has no address-0 term in ID bit 9, since constant folding removed it, so moving

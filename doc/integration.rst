@@ -230,11 +230,8 @@ as the chain holds flops.
 =====================  ===================  ==========  ======================  ==================================
 Scan bit               Chain                Clock       Flops                   Source
 =====================  ===================  ==========  ======================  ==================================
-0                      top                  core_clk    1,855                   run top-18
-1                      top                  hclk        763                     761 in run top-18, with the
-                                                                                STATUS[3] flag and the registered
-                                                                                copy of ``hresetn``, not yet
-                                                                                measured
+0                      top                  core_clk    1,855                   run top-24
+1                      top                  hclk        763                     run top-24
 2 + 8 x lane + c       chain c of the lane  core_clk    1,881 or 1,882          run lane-20 (15,053 flops in
                                                                                 eighths, 1,881 for c = 0, 2, 5)
 =====================  ===================  ==========  ======================  ==================================
@@ -242,7 +239,7 @@ Scan bit               Chain                Clock       Flops                   
 The chain lengths follow from the flop counts and the stitching, not from
 the outline. The spare registers (32 in each lane, 28 at the top) are on no
 chain. The scan shift simulation passed all 8 lane chains and all 34 chains
-of the block on the layouts of release 1.3. A full load therefore takes 1,882
+of the block on the layouts of both grades (runs top-24 and top-25). A full load therefore takes 1,882
 shift cycles, 9.41 us at 200 MHz. In shift mode ``scan_en`` and ``test_mode``
 are both 1 and both clocks run at 200 MHz. ``test_mode`` bypasses the core reset synchroniser,
 and ``core_rst_n`` then acts directly. In functional mode both are 0.

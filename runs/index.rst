@@ -72,6 +72,12 @@ top-22     grade 1600 top, all but DRC (--record)      sign-off    +11.6       0
 flat-14    flat, grade 1600 lane-24 and top-22         flat        +8.0        0           +5.5          n/a       n/a         n/a
 lane-25    grade 1600 lane, clean clone (--release)    sign-off    +12.0       0           +5.4          0         0           12,316
 top-23     grade 1600 top, clean clone (--release)     sign-off    +11.6       0           +5.6          0         0           112,499 (die)
+lane-26    lane rebuilt on a new machine (--record)    sign-off    +11.3       0           +4.9          0         0           12,218
+top-24     top from RTL, registered reset launch       sign-off    +41.4       0           +6.8          0         0           112,499 (die)
+flat-15    flat, lane-26 and top-24                    flat        +11.0       0           +5.2          n/a       n/a         n/a
+lane-27    grade 1600 lane rebuilt (--record)          sign-off    +12.0       0           +5.4          0         0           12,316
+top-25     grade 1600 top from RTL (--record)          sign-off    +10.3       0           +7.0          0         0           112,499 (die)
+flat-16    flat, grade 1600 lane-27 and top-25         flat        +3.4        0           +6.1          n/a       n/a         n/a
 =========  ==========================================  ==========  ==========  ==========  ============  ========  ==========  =================
 
 Rows lane-01 to top-04 were made on earlier versions of the RTL, before it was committed. Rows
@@ -145,3 +151,8 @@ the top's three layouts and its sign-off checks but DRC, both with ``--record``
 
 Rows lane-25 and top-23 are the 1,600 MHz grade from a clean clone of commit 8069d6a beside the locked
 copies, signed off there with ``--release`` (``runs/release-1.4-grade-1600.rst``).
+
+Rows lane-26 to flat-16 are the top laid out from RTL that holds revision 2 and the handshake's launch from
+a registered copy of ``hresetn``, at both grades, on the development build of commit 7cd2c45 on a replaced
+machine: both lanes rebuilt from the committed inputs and signed off again, both tops with ``--record``
+(``runs/top-24-reset-launch.rst``), and flat timing of each grade (``make flat-timing``, ``make flat-1600``).
