@@ -49,6 +49,8 @@ help:
 	@echo "                      own checks; make signoff-1475 and signoff-1600 do one grade"
 	@echo "make lane-1600-STEP top-1600-STEP   a level's STEP for speed grade 1600; make checks-1600 its own checks,"
 	@echo "                      make handoff-1600 its hand-off views"
+	@echo "make design-inputs    the files under build/ that the designs name (the top's patched benches); every"
+	@echo "                      target that runs the sign-off command makes them first (make design-inputs-test)"
 	@echo "make stamps-test      show that stages are redone by the content of their inputs, not by dates"
 	@echo "make lane-spares top-spares   hold each level's spare cell groups to their mix, ties and reach, and list them"
 	@echo "make spares-cases     the spare, floorplan and scan chain checks on small damaged cases"
@@ -88,19 +90,19 @@ ci:
 	$(MAKE) ci-model
 	$(MAKE) -j6 ci-function-lane ci-function-top ci-function-1600 ci-layout mutant-proofs handshake-proof
 
-ci-model: stamps-test spares-cases grade-files dropin-cases slvt-cones-cases
+ci-model: stamps-test design-inputs-test spares-cases grade-files dropin-cases slvt-cones-cases
 	$(PYTHON) -m pytest model -q
 
 ci-function: ci-function-lane ci-function-top
 
-ci-function-lane:
+ci-function-lane: design-inputs
 	$(SIGNOFF) run signoff/ifec_lane.toml --only lock,design,bench,coverage,mutants -j 3 --out $(BUILD)/signoff/ci_lane_function
 
-ci-function-top: bench-copies
+ci-function-top: design-inputs
 	$(SIGNOFF) run signoff/ifec_top.toml --only lock,design,bench,coverage,mutants -j 3 --out $(BUILD)/signoff/ci_top_function
 
 # speed grade 1600: its benches at 625 ps; the grade's layouts run in make signoff, not here
-ci-function-1600: bench-copies
+ci-function-1600: design-inputs
 	$(SIGNOFF) run signoff/ifec_lane_1600.toml --only lock,design,bench -j 2 --out $(BUILD)/signoff/ci_lane_1600_function
 	$(SIGNOFF) run signoff/ifec_top_1600.toml --only lock,design,bench -j 2 --out $(BUILD)/signoff/ci_top_1600_function
 
@@ -142,11 +144,23 @@ include flow/slvt_cones.mk
 .PHONY: signoff signoff-1475 signoff-1600
 SIGNOFF_FLAGS ?= --record
 
+# The files under the build folder that the configurations' designs name (scripts/design_inputs.py), such as the
+# top's patched benches: every target that runs the sign-off command on a design has this as a prerequisite, and
+# make design-inputs-test holds each of them to it on a copy of the tree with an empty build folder.
+.PHONY: design-inputs design-inputs-test
+SIGNOFF_DESIGNS ?= designs/ifec_lane.json designs/ifec_top.json designs/ifec_lane_1600.json designs/ifec_top_1600.json
+design-inputs:
+	@inputs=$$($(PYTHON) scripts/design_inputs.py $(SIGNOFF_DESIGNS)) || exit 1; \
+	  if [ -n "$$inputs" ]; then $(MAKE) --no-print-directory $$inputs; fi
+
+design-inputs-test:
+	bash tests/test_design_inputs.sh
+
 signoff:
 	$(MAKE) signoff-1475
 	$(MAKE) signoff-1600
 
-signoff-1475: ci-layout
+signoff-1475: ci-layout design-inputs
 	$(SIGNOFF) run signoff/ifec_lane.toml -j 4 $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/ifec_top.toml -j 4 $(SIGNOFF_FLAGS)
 	$(MAKE) targets wells handshake-proof

@@ -36,7 +36,7 @@ grade-files:
 
 # the grade's layouts, the level checks that the release's ci-layout makes, the sign-off of both levels (the lane
 # first, since the top's level check reads the lane's run) and the grade's own checks
-signoff-1600:
+signoff-1600: design-inputs
 	$(MAKE) lane-1600-final lane-1600-gds lane-1600-abstract lane-1600-check
 	$(PYTHON) scripts/check_slack.py --level ifec_lane_1600 --stage routed --slack $(LANE_1600)/reports/6_final.slack.txt \
 	  --drc $(LANE_1600)/reports/5_3_recover.drc.txt
