@@ -78,6 +78,12 @@ flat-15    flat, lane-26 and top-24                    flat        +11.0       0
 lane-27    grade 1600 lane rebuilt (--record)          sign-off    +12.0       0           +5.4          0         0           12,316
 top-25     grade 1600 top from RTL (--record)          sign-off    +10.3       0           +7.0          0         0           112,499 (die)
 flat-16    flat, grade 1600 lane-27 and top-25         flat        +3.4        0           +6.1          n/a       n/a         n/a
+lane-28    lane, clean checkout, make signoff          sign-off    +11.3       0           +4.9          0         0           12,218
+top-26     top, clean checkout, make signoff           sign-off    +41.4       0           +6.8          0         0           112,499 (die)
+flat-17    flat, lane-28 and top-26                    flat        +11.0       0           +5.2          n/a       n/a         n/a
+lane-29    grade 1600 lane, clean checkout             sign-off    +12.0       0           +5.4          0         0           12,316
+top-27     grade 1600 top, clean checkout              sign-off    +10.3       0           +7.0          0         0           112,499 (die)
+flat-18    flat, grade 1600 lane-29 and top-27         flat        +3.4        0           +6.1          n/a       n/a         n/a
 =========  ==========================================  ==========  ==========  ==========  ============  ========  ==========  =================
 
 Rows lane-01 to top-04 were made on earlier versions of the RTL, before it was committed. Rows
@@ -156,3 +162,7 @@ Rows lane-26 to flat-16 are the top laid out from RTL that holds revision 2 and 
 a registered copy of ``hresetn``, at both grades, on the development build of commit 7cd2c45 on a replaced
 machine: both lanes rebuilt from the committed inputs and signed off again, both tops with ``--record``
 (``runs/top-24-reset-launch.rst``), and flat timing of each grade (``make flat-timing``, ``make flat-1600``).
+
+Rows lane-28 to flat-18 are ``make signoff`` (both grades, ``--record``) from a clean clone of commit 253e29d
+beside the locked copies, with an empty build folder: every layout built from nothing, the whole sign-off
+of both lanes and both tops, and flat timing of each grade (``runs/top-26-clean-make-signoff.rst``).
